@@ -467,17 +467,28 @@ port edge down and the lower tile MX with its port edge up, so both face the
 macro row. Every plain channel between tiles is 12 um, including the channel
 along the west edge and the one between the band and the arm.
 
+The band is 46 um taller than its double row and that channel need. Under
+the arm this height lies along the south edge. The band's two columns under
+the notch stand on the south edge instead, so the height gathers under the
+notch as one region of 44 x 290 um next to the inner corner. That region
+holds the input hub.
+
 The tile's ``mem_`` pins are centred on its south edge (x = 34.0 to 84.0 um),
 so the R0 and the MX copy of a tile reach their macros alike. In each column
 the two membrane macros stand apart with their pin edges turned to one shared
 channel in the middle of the column, under the ``mem_`` pins of both tiles.
 
-The input stream enters on the notch's inner edges near the inner corner. The
-input hub at the arm's east end holds the receiver, the four spike buffer
-macros, the gather, the sequencer and the broadcast root. The output cluster
-at the band's east end, under the notch, holds the encoder, the two output
-list macros and the transmitter, with the output stream on the south edge.
-Clock, reset, strobe, status and scan pins are on the west edge, near the
+The input stream enters on the notch's west edge just above the inner corner.
+The four spike buffer macros are stacked against the same edge from the north
+edge down, with their pins facing west. The receiver, the spike buffer's row
+start tables, the gather, the sequencer and the broadcast root stand below
+them at the inner corner and in the region under the notch. The first layout
+had no such region. There the hub had only the arm's east end, 29 um wide
+beside the macros, and its logic spilled into the channel between the band and
+the arm, which global routing could not clear. The output list macros are
+stacked against the east edge, level with the lower tiles under the notch, with
+the encoder and the transmitter beside them and the output stream on the south
+edge. Clock, reset, strobe, status and scan pins are on the west edge, near the
 channel between the band and the arm. The broadcast branch registers and the
 fire return registers are copied for each column, so that each copy can stand
 near its own column.

@@ -349,17 +349,21 @@ if {[llength $wide]} {
 }
 
 # Pin sides
-set tile_rows [lsort -integer -unique [lmap tile $tiles {[$tile getBBox] yMin}]]
 set band_top 0
 set band_east 0
 foreach tile $tiles {
   set box [$tile getBBox]
-  if {[$box yMin] == [lindex $tile_rows 1]} {
+  if {[$box yMax] <= $notch_y} {
     set band_top [expr {max($band_top, [$box yMax])}]
   }
   set band_east [expr {max($band_east, [$box xMax])}]
 }
-set arm_bottom [lindex $tile_rows 2]
+set arm_bottom $height
+foreach tile $tiles {
+  if {[[$tile getBBox] yMin] >= $band_top} {
+    set arm_bottom [expr {min($arm_bottom, [[$tile getBBox] yMin])}]
+  }
+}
 set near [expr {50 * $dbu}]
 set misplaced_pins {}
 set pin_count 0

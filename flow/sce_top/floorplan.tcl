@@ -176,15 +176,24 @@ if {$band_lower < $margin} {
   utl::error FLW 6 "The bottom band's double row does not fit above the south edge."
 }
 
+# The band's columns under the notch stand on the south edge instead. The height that the L leaves
+# over then lies under the notch, next to the inner corner, and holds the input hub.
+set south_lower [on_grid $margin $row_height 1]
+set south_macros [on_grid [expr {$south_lower + $tile_height + $gap}] $row_height 1]
+set south_upper [on_grid [expr {$south_macros + $membrane_height + $gap}] $row_height 1]
+set arm_columns 3
+
 # Tile t sits in broadcast column t / 2, the band's five columns first, then the arm's three.
-# Each slot holds the column, the upper row with its search direction, the macro row and the
-# lower row.
+# Each slot holds the column, the upper row with its search direction, the macro row, the lower
+# row with its search direction.
 set slots {}
 for {set column 0} {$column < 8} {incr column} {
-  if {$column < 5} {
-    lappend slots [list $column $band_upper 1 $band_macros $band_lower]
+  if {$column < $arm_columns} {
+    lappend slots [list $column $band_upper 1 $band_macros $band_lower -1]
+  } elseif {$column < 5} {
+    lappend slots [list $column $south_upper 1 $south_macros $south_lower 1]
   } else {
-    lappend slots [list [expr {$column - 5}] $arm_upper -1 $arm_macros $arm_lower]
+    lappend slots [list [expr {$column - 5}] $arm_upper -1 $arm_macros $arm_lower -1]
   }
 }
 
@@ -198,7 +207,7 @@ set x $channel
 for {set column 0} {$column < 5} {incr column} {
   set east 0
   for {set index 0} {$index < 16} {incr index} {
-    lassign [lindex $slots [expr {$index / 2}]] slot_column upper direction macros lower
+    lassign [lindex $slots [expr {$index / 2}]] slot_column upper direction macros lower lower_direction
     if {$slot_column != $column} {
       continue
     }
@@ -210,7 +219,7 @@ for {set column 0} {$column < 5} {incr column} {
       set left [[$tile getBBox] xMin]
       place_block $macro MY $left $macros 1 1 8
     } else {
-      place_block $tile MX $x $lower -1 -1 1
+      place_block $tile MX $x $lower -1 $lower_direction 1
       set right [[$tile getBBox] xMax]
       place_block $macro R0 [expr {$right - $membrane_width}] $macros -1 1 8
     }
@@ -244,9 +253,9 @@ foreach name $hub_macros {
 }
 
 # Output cluster: the two output list macros stacked against the east edge, pins facing west,
-# level with the band's lower tile row so the transmitter has the south strip to itself.
+# level with the lower tile row of the columns under the notch.
 set list_x [expr {$width - $margin - $list_width}]
-foreach name $list_macros y [list $band_lower [expr {$band_lower + $list_height + $gap}]] {
+foreach name $list_macros y [list $south_lower [expr {$south_lower + $list_height + $gap}]] {
   place_block [$block findInst $name] R0 $list_x $y -1 1 8
 }
 
@@ -257,4 +266,5 @@ puts "sce_top floorplan"
 puts "  tile columns at      [lmap x $tile_columns {format %.3f [expr {$x / double($dbu)}]}] um"
 puts "  tile rows at         [lmap y $tile_rows {format %.3f [expr {$y / double($dbu)}]}] um"
 puts "  membrane rows at     [lmap y $macro_rows {format %.3f [expr {$y / double($dbu)}]}] um"
-puts "  input hub            [format %.3f [expr {($notch_x - [lindex $tile_columns 2] - $tile_width) / double($dbu)}]] um wide"
+puts "  arm east end         [format %.3f [expr {($notch_x - [lindex $tile_columns 2] - $tile_width) / double($dbu)}]] um wide"
+puts "  hub under the notch  [format %.3f [expr {($notch_y - $margin - $south_upper - $tile_height) / double($dbu)}]] um high"

@@ -62,20 +62,24 @@ proc place_row {names layer_name edge start direction step} {
   }
 }
 
-# Tile rows from south to north, and the east end of the band
+# Top of the band, bottom of the arm and east end of the band
 set tiles [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "sce_tile" ? [$inst getBBox] : [continue]}
 }]
-set tile_rows [lsort -integer -unique [lmap box $tiles {$box yMin}]]
 set band_top 0
 set band_east 0
 foreach box $tiles {
-  if {[$box yMin] == [lindex $tile_rows 1]} {
+  if {[$box yMax] <= $notch_y} {
     set band_top [expr {max($band_top, [$box yMax])}]
   }
   set band_east [expr {max($band_east, [$box xMax])}]
 }
-set arm_bottom [lindex $tile_rows 2]
+set arm_bottom $height
+foreach box $tiles {
+  if {[$box yMin] >= $band_top} {
+    set arm_bottom [expr {min($arm_bottom, [$box yMin])}]
+  }
+}
 
 # Clock, reset, strobe, status and scan on the west edge, centred on the channel between the
 # band and the arm where the clock trunk starts, with clk in the middle. They go on every third
