@@ -60,8 +60,8 @@ plan as first written.
    * - S2
      - high
      - A configuration packet waiting behind a spike packet was applied before or after that packet's step depending on when its strobe arrived.
-     - A configuration packet is taken only after the steps of every earlier spike packet have ended.   ea
-     - bench run ``config`` and ``review``: strobes rly and late around configuration packets give the same output
+     - A configuration packet is taken only after the steps of every earlier spike packet have ended.
+     - bench run ``config`` and ``review``: strobes early and late around configuration packets give the same output
    * - S3
      - high
      - With the output stalled, the list could not keep the ends of steps apart (steps firing 5, 3 and 0 addresses).

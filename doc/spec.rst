@@ -346,6 +346,30 @@ chain inverts at each flop.
 The scan ports stand in the RTL with their outputs tied low. Scan flops are
 swapped in and the chains stitched by location after placement.
 
+Clock tree
+----------
+
+The clock enters on the west edge, near the channel between the band and the
+arm, and its root chain runs east along that channel. The tree builder
+builds the tree of the top's own registers and clock gates only. Behind the
+root chain that tree is delayed by eight buffers (about 120 ps at SS), so that
+the tiles can be fed ahead of it.
+
+A tile's registers sit its insertion delay (254 to 273 ps at SS in its slow
+view) behind its clock pin. Each tile therefore gets a branch of its own: a
+stub buffer beside a tree buffer that is early enough, a buffered wire, and a
+buffer in the channel beside the tile's clock pin, so that the tile's
+registers line up with the mean of the top's registers. Each SRAM gets a
+branch the same way. A membrane macro leads its own tile's registers by about
+100 ps, and a spike buffer or output list macro leads the top's registers by
+about 60 ps. Every macro input needs 55 ps of hold, so this lead replaces
+thousands of hold buffers, and the read paths gain the same time. The write
+paths have over 500 ps to spare.
+
+A branch is built from an estimate of its delay, timed, built again from an
+earlier tap where it came late, and padded with delay buffers where it came
+early. The flow prints the result of each branch against its target.
+
 Sizes and margins
 =================
 

@@ -131,26 +131,56 @@ module sce_encoder (
     end
 
     // Window stage
+    // A take waits only for the skid register to be empty, never for the ready of the stages
+    // below, because it steers the row buffers' eight clock gate enables. A window taken while
+    // the window register is held waits in the skid register.
     reg        window_valid;
     reg [31:0] window_bits;
     reg [5:0]  window_row;
     reg [4:0]  window_index;
     reg        window_step_last;
 
+    reg        skid_valid;
+    reg [31:0] skid_bits;
+    reg [5:0]  skid_row;
+    reg [4:0]  skid_index;
+    reg        skid_step_last;
+
     wire prefix_ready;
     wire window_ready = !window_valid || prefix_ready;
-    assign scan_take = buffer_full[scan_buffer] && window_ready;
+    assign scan_take = buffer_full[scan_buffer] && !skid_valid;
+
+    wire [31:0] take_bits = buffer_bits[scan_buffer][31:0];
+    wire        take_step_last = scan_window == 5'd31 && row_count == map_rows_m1;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             window_valid <= 1'b0;
-        else if (window_ready)
-            window_valid <= scan_take;
-        if (scan_take) begin
-            window_bits <= buffer_bits[scan_buffer][31:0];
+            skid_valid <= 1'b0;
+        end else if (window_ready) begin
+            window_valid <= skid_valid || scan_take;
+            skid_valid <= 1'b0;
+        end else if (scan_take) begin
+            skid_valid <= 1'b1;
+        end
+
+        if (window_ready && skid_valid) begin
+            window_bits <= skid_bits;
+            window_row <= skid_row;
+            window_index <= skid_index;
+            window_step_last <= skid_step_last;
+        end else if (window_ready && scan_take) begin
+            window_bits <= take_bits;
             window_row <= row_count;
             window_index <= scan_window;
-            window_step_last <= scan_window == 5'd31 && row_count == map_rows_m1;
+            window_step_last <= take_step_last;
+        end
+
+        if (!window_ready && scan_take) begin
+            skid_bits <= take_bits;
+            skid_row <= row_count;
+            skid_index <= scan_window;
+            skid_step_last <= take_step_last;
         end
     end
 

@@ -28,6 +28,8 @@ export TILE_LEF = $(TILE_VIEWS)/sce_tile.lef
 export ADDITIONAL_LEFS = $(MEMBRANE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)
 export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/sce_tile_ss.lib
+export TILE_GDS ?= $(PROJECT_DIR)/build/sce_tile/results/asap7/sce_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Libraries and corners
 # RVT first, as in the tile, so flops, ties and hold buffers start at RVT.
@@ -81,16 +83,30 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 
 # Clock tree
-# LVT buffers as in the tile. The tiles sit on the builder's macro tree, balanced by the insertion
-# delay of their timing views. The SRAMs are taken off before the tree and tapped on after it,
-# TOP_SRAM_CLOCK_LEAD ps ahead of the registers.
+# LVT buffers as in the tile. The tree is built for the top's own registers. Each tile then gets
+# a branch that reaches it its insertion delay (from the slow view) ahead of the registers' mean,
+# each membrane macro one TOP_MEMBRANE_CLOCK_LEAD ahead of its tile's registers, and each list macro
+# one TOP_SRAM_CLOCK_LEAD ahead of the top's.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prep.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -dont_use_dummy_load
 export TOP_SRAM_CLOCK_LEAD = 60
+export TOP_MEMBRANE_CLOCK_LEAD = 100
+export TOP_CLOCK_BRANCH_PS_PER_UM = 0.35
+export TOP_CLOCK_BRANCH_MAX_WIRE = 150
+export TOP_CLOCK_TAP_STUBS = 3
+export TOP_CLOCK_BRANCH_EARLY = 40
+export TOP_REGISTER_TREE_DELAY = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/sce_top_flow.sdc
+export TOP_TILE_SS_LIB = $(TILE_VIEWS)/sce_tile_ss.lib
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
+
+# Global route
+# Incremental repair_design after global route took over 40 minutes on the top for a change of
+# well under 1% of its nets, so it is left out and the routed database gets its repair as an ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

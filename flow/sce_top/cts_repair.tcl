@@ -1,18 +1,71 @@
-# SRAM clock taps
-# Each SRAM clock pin joins the output net of a buffer on the ungated tree, the one whose measured
-# arrival at the pin comes nearest to TOP_SRAM_CLOCK_LEAD ahead of the registers' mean, with a late
-# arrival counted double. The four taps with the best estimate (buffer arrival plus 5.7e-3 ps per um
-# squared of wire, within 150 um) are tried in turn for all SRAMs at once and timed, because the
-# estimate alone put SRAMs up to 300 ps late. Buffers behind a clock gate are left out, as they
-# would stop the SRAM with the gate.
+# Tiles and SRAMs on the built register tree, then timing repair
+# The flow sources this file inside a procedure, so the procedures below share these.
+global taps used_taps buffer_master dbu
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Register tree delay
+# The tree's root chain from the west pin stays early, and the tree behind it is delayed by
+# TOP_REGISTER_TREE_DELAY buffers. A tile's registers sit its insertion delay behind its pin, so
+# only then can a tile branch taken from that chain reach them in time.
+set net [[$block findBTerm clk] getNet]
+while 1 {
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inst [[lindex $sinks 0] getInst]
+  if {[llength $sinks] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  set net [[$inst findITerm Y] getNet]
+}
+lassign [[[$net getFirstOutput] getInst] getLocation] x y
+set delayed [odb::dbNet_create $block "clk_register_tree"]
+$delayed setSigType CLOCK
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $delayed
+}
+set input $net
+for {set index 0} {$index < $::env(TOP_REGISTER_TREE_DELAY)} {incr index} {
+  set pad [odb::dbInst_create $block $buffer_master "clk_register_tree_delay_$index"]
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $input
+  if {$index == $::env(TOP_REGISTER_TREE_DELAY) - 1} {
+    set input $delayed
+  } else {
+    set input [odb::dbNet_create $block "clk_register_tree_delay_$index"]
+    $input setSigType CLOCK
+  }
+  [$pad findITerm Y] connect $input
+}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set leaf_mean [mean_clock_arrival clk ss]
-set target [expr {$leaf_mean - $::env(TOP_SRAM_CLOCK_LEAD)}]
 
+# Tile insertion delay at SS, the largest max_clock_tree_path value of the tile's slow view
+set view [open $::env(TOP_TILE_SS_LIB)]
+set insertion 0
+set in_tree_path 0
+foreach line [split [read $view] \n] {
+  if {[string match *max_clock_tree_path* $line]} {
+    set in_tree_path 1
+  } elseif {$in_tree_path && [regexp {values\s*\(\s*"([0-9.eE+-]+)"} $line -> value]} {
+    set insertion [expr {max($insertion, $value)}]
+    set in_tree_path 0
+  }
+}
+close $view
+if {$insertion <= 0} {
+  utl::error FLW 955 "No max_clock_tree_path in $::env(TOP_TILE_SS_LIB)."
+}
+
+# Candidate taps: every buffer of the ungated tree with its arrival. Buffers behind a clock gate are
+# left out, as they would stop a tile or macro with the gate.
 set taps {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -31,76 +84,255 @@ while {[llength $nets]} {
   }
 }
 
-proc sram_arrival {pin} {
-  scan [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise] %f arrival
+proc pin_arrival {pin} {
+  scan [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise] %f arrival
   return $arrival
 }
 
-set candidates {}
-foreach pin $::sram_clock_pins {
+proc pin_centre {pin} {
   set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set ranked {}
-  foreach reach {150 1000} {
-    foreach tap $taps {
-      lassign $tap net arrival x y
-      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$length <= $reach} {
-        lappend ranked [list [expr {abs($arrival + 5.7e-3 * $length * $length - $target)}] $net]
-      }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock branches
+# Each tile, membrane macro and list macro gets a branch of its own: a stub buffer beside a tree
+# buffer whose arrival suits it, a wire that repair_clock_nets buffers, and a local buffer at the
+# pin. A long wire hung straight on a tree net slowed that net's own registers and cost 5.7e-3 ps
+# per um squared, so the tap is chosen by the buffered estimate of TOP_CLOCK_BRANCH_PS_PER_UM,
+# with a late arrival counted four times, because it costs hold buffers. Each tree net takes
+# TOP_CLOCK_TAP_STUBS stubs at most.
+set used_taps {}
+
+proc new_buffer {name x y} {
+  global buffer_master dbu
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc add_branch {name local_input target} {
+  global taps used_taps dbu
+  lassign [pin_centre $local_input] pin_x pin_y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {[llength [lsearch -all -exact $used_taps [$net getName]]] >= $::env(TOP_CLOCK_TAP_STUBS)} {
+      continue
     }
-    if {[llength $ranked]} {
+    set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set offset [expr {$arrival + 40 + $::env(TOP_CLOCK_BRANCH_PS_PER_UM) * $length - $target}]
+    set score [expr {$offset > 0 ? 4 * $offset : -$offset}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $x $y]
+    }
+  }
+  lassign $best score net x y
+  lappend used_taps [$net getName]
+  set stub [new_buffer "${name}_clock_stub" [expr {$x + 2 * $dbu}] $y]
+  [$stub findITerm A] connect $net
+  set wire [new_clock_net "${name}_clock_branch"]
+  [$stub findITerm Y] connect $wire
+  $local_input connect $wire
+}
+
+# A branch's stub, its repeaters and their nets, back from the local buffer's input
+proc remove_branch {local_input} {
+  set net [$local_input getNet]
+  $local_input disconnect
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
       break
     }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    set stub [string match *_clock_stub [$inst getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$stub} {
+      break
+    }
+    set net $upstream
   }
-  lappend candidates [lmap entry [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $entry 1}]
 }
 
-set choice [lmap pin $::sram_clock_pins {list}]
-for {set round 0} {$round < 4} {incr round} {
-  foreach pin $::sram_clock_pins nets $candidates {
-    if {$round < [llength $nets]} {
-      $pin connect [lindex $nets $round]
-    }
+# Delay buffers in front of a local buffer that arrives early
+proc pad_branch {name local_input count} {
+  set net [$local_input getNet]
+  lassign [pin_centre $local_input] x y
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create [ord::get_db_block] $master "${name}_clock_pad_$index"]
+    $pad setLocation [expr {int($x)}] [expr {int($y)}]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [new_clock_net "${name}_clock_pad_$index"]
+    [$pad findITerm Y] connect $net
   }
+  $local_input disconnect
+  $local_input connect $net
+}
+
+proc settle_timing {} {
+  detailed_placement
   estimate_parasitics -placement
-  set index 0
-  foreach pin $::sram_clock_pins nets $candidates {
-    if {$round < [llength $nets]} {
-      set offset [expr {[sram_arrival $pin] - $target}]
-      set score [expr {$offset > 0 ? 2 * $offset : -$offset}]
-      lassign [lindex $choice $index] best best_score
-      if {$best eq "" || $score < $best_score} {
-        lset choice $index [list [lindex $nets $round] $score]
-      }
-      $pin disconnect
+  repair_clock_nets -max_wire_length $::env(TOP_CLOCK_BRANCH_MAX_WIRE)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Branches are built, timed, rebuilt once where late, and padded with delay buffers where early.
+# Padding is cheap and exact, so both attempts aim TOP_CLOCK_BRANCH_EARLY ahead, and the second
+# takes off twice the error of the first. Each entry holds the name, the local buffer's input and
+# its target arrival.
+proc build_branches {branches} {
+  set early $::env(TOP_CLOCK_BRANCH_EARLY)
+  foreach branch $branches {
+    lassign $branch name local_input target
+    add_branch $name $local_input [expr {$target - $early}]
+  }
+  settle_timing
+  set late {}
+  foreach branch $branches {
+    lassign $branch name local_input target
+    set error [expr {[pin_arrival $local_input] - $target}]
+    if {$error > 20} {
+      remove_branch $local_input
+      lappend late [list "${name}_retry" $local_input [expr {$target - 2 * $error - $early}] $target]
     }
-    incr index
+  }
+  foreach branch $late {
+    add_branch {*}[lrange $branch 0 2]
+  }
+  if {[llength $late]} {
+    settle_timing
+  }
+  set padded 0
+  foreach branch $branches {
+    lassign $branch name local_input target
+    set error [expr {[pin_arrival $local_input] - $target}]
+    if {$error < -20} {
+      pad_branch $name $local_input [expr {int(round(-$error / 18.0))}]
+      incr padded
+    }
+  }
+  if {$padded} {
+    settle_timing
+  }
+  utl::info FLW 957 "[llength $branches] clock branches, [llength $late] rebuilt, $padded padded."
+}
+
+# Tiles
+# The tile's buffer sits in the channel beside its clock pin, and its input reaches the tile's
+# insertion delay ahead of the registers' mean.
+set branches {}
+foreach pin $::tile_clock_pins {
+  set tile [$pin getInst]
+  set name [$tile getName]
+  lassign [pin_centre $pin] pin_x pin_y
+  set buffer [new_buffer "${name}_clock_buffer" [expr {[[$tile getBBox] xMin] - 3 * $dbu}] $pin_y]
+  set net [new_clock_net "${name}_clk"]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend branches [list $name [$buffer findITerm A] [expr {$leaf_mean - $insertion - 25}]]
+}
+build_branches $branches
+
+proc driving_tile {macro} {
+  set net [[$macro findITerm ce_in] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sce_tile"} {
+      return $inst
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# SRAMs
+# A membrane macro leads its tile's registers by TOP_MEMBRANE_CLOCK_LEAD, and a list macro the
+# top's registers by TOP_SRAM_CLOCK_LEAD.
+set list_clock_pins {}
+set branches {}
+foreach pin $::sram_clock_pins {
+  set macro [$pin getInst]
+  set name [$macro getName]
+  regsub {/macro$} $name {} name
+  if {[[$macro getMaster] getName] eq "fakeram7_256x256"} {
+    set tile [driving_tile $macro]
+    if {$tile eq ""} {
+      utl::error FLW 954 "$name is not driven from a tile."
+    }
+    set registers [expr {[pin_arrival [$tile findITerm clk]] + $insertion}]
+    set target [expr {$registers - $::env(TOP_MEMBRANE_CLOCK_LEAD) - 25}]
+  } else {
+    lappend list_clock_pins $pin
+    set target [expr {$leaf_mean - $::env(TOP_SRAM_CLOCK_LEAD) - 25}]
+  }
+  lassign [pin_centre $pin] pin_x pin_y
+  set buffer [new_buffer "${name}_clock_buffer" [expr {$pin_x - 3 * $dbu}] $pin_y]
+  set net [new_clock_net "${name}_clk"]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend branches [list $name [$buffer findITerm A] $target]
+}
+build_branches $branches
+
+set tile_offsets [lmap pin $::tile_clock_pins {format %.0f [expr {[pin_arrival $pin] + $insertion - $leaf_mean}]}]
+set list_offsets [lmap pin $list_clock_pins {format %.0f [expr {[pin_arrival $pin] - $leaf_mean}]}]
+set membrane_leads {}
+foreach pin $::sram_clock_pins {
+  set macro [$pin getInst]
+  if {[[$macro getMaster] getName] eq "fakeram7_256x256"} {
+    set tile [driving_tile $macro]
+    lappend membrane_leads [format %.0f [expr {[pin_arrival [$tile findITerm clk]] + $insertion - [pin_arrival $pin]}]]
   }
 }
-foreach pin $::sram_clock_pins entry $choice {
-  $pin connect [lindex $entry 0]
-}
-estimate_parasitics -placement
-
-set offsets {}
-foreach pin $::sram_clock_pins {
-  lappend offsets [format %.0f [expr {[sram_arrival $pin] - $leaf_mean}]]
-}
-utl::info FLW 952 "SRAM clock taps: [llength $::sram_clock_pins] pins on [llength $taps] ungated tree buffers,\
-  register mean [format %.1f $leaf_mean] ps, target [format %.1f $target] ps, SRAM clocks against the mean [join $offsets {, }] ps."
+utl::info FLW 952 "Clock branches: register mean [format %.1f $leaf_mean] ps, tile insertion [format %.1f $insertion] ps.\
+  Tile registers against the mean: [join $tile_offsets {, }] ps.\
+  List macros against the mean: [join $list_offsets {, }] ps.\
+  Membrane macro lead on their tile's registers: [join $membrane_leads {, }] ps."
 
 # Timing repair on the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is
-# read again with the tree marked as built.
+# read again with the tree marked as built. Setup is repaired to SETUP_SLACK_MARGIN first. Hold
+# repair then may spend that margin: with setup repaired to zero it refused almost every buffer
+# (33 of 2,562 failing endpoints, RSZ-0064), because each one slows the other loads of a driver
+# whose setup slack is nil. Setup is repaired once more at the end. A repair that stops at its
+# buffer limit (RSZ-0060) leaves the stage to write its database, so that what is left can be read.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set cells_before [llength [$block getInsts]]
-repair_timing_helper
+if {[catch {repair_timing_helper -setup} message]} {
+  utl::warn FLW 956 "Setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent 30 -verbose} message]} {
+  utl::warn FLW 956 "Hold repair stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
+  utl::warn FLW 956 "Setup repair stopped: $message"
+}
 utl::info FLW 953 "Repair after the tree added [expr {[llength [$block getInsts]] - $cells_before}] cells."
 
 detailed_placement
