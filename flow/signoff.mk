@@ -4,7 +4,7 @@ SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top flat-timing
 
 signoff: signoff-tile signoff-top
 
@@ -23,3 +23,9 @@ signoff-top: signoff-tile
 	scripts/scan_shift.sh $(TOP_FINAL).v $(TILE_FINAL).v
 	scripts/reset_x_check.sh $(TOP_FINAL).v $(TILE_FINAL).v
 	VT_DESIGN=$(TOP_FINAL).odb VT_LIBS=$(VIEWS)/sce_tile_tt.lib openroad -no_splash -exit scripts/vt_mix.tcl
+	$(MAKE) --no-print-directory flat-timing
+
+# Flat timing of the top with every tile expanded, both modes at SS and FF
+FLAT_JOBS ?= 2
+flat-timing:
+	scripts/flat_timing.sh --top $(TOP_FINAL).v --tile $(TILE_FINAL).v --out build/flat_timing --jobs $(FLAT_JOBS)
