@@ -51,6 +51,17 @@ $(TILE_RESULTS)/3_place.odb:
 tile-early: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/sce_tile.toml --early $< --out build/signoff/sce_tile.early -j 4
 
+# Leakage recovery runs in the final report, which ORFS does not rerun when only a hook changes.
+.PHONY: tile-recover tile-leakage
+tile-recover:
+	$(TILE_ORFS) clean_finish
+	$(TILE_ORFS) finish
+
+# Vt mix and TT leakage before recovery (6_1_fill) and after it (6_final)
+tile-leakage:
+	VT_DESIGN=$(TILE_RESULTS)/6_1_fill.odb openroad -no_splash -exit scripts/vt_mix.tcl
+	VT_DESIGN=$(TILE_RESULTS)/6_final.odb openroad -no_splash -exit scripts/vt_mix.tcl
+
 # Tile views for the top
 # They come from the routed tile with its extracted parasitics once it exists, and from the placed
 # tile with estimated ones before that.

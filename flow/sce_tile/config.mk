@@ -62,3 +62,11 @@ export TILE_SDC = $(PROJECT_DIR)/constraints/sce_tile_flow.sdc
 # Repair
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so we keep 10 ps here.
 export HOLD_SLACK_MARGIN = 10
+
+# Leakage recovery
+# The routed tile goes through it just before the final report, so 6_final, its GDS and the timing
+# views all carry the swapped cells. The margin (ps, at SS) keeps 10 of the 15.5 ps that the routed
+# tile had, for the few ps by which flat timing at the top can read worse.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/leakage_recovery.tcl
+export LEAKAGE_SETUP_MARGIN = 10
+export LEAKAGE_BATCH_SIZE = 400
