@@ -6,7 +6,8 @@ The architecture was reviewed before any design work by reviewers who had only
 the requirements and the plan. Each finding below came with a concrete failing
 case. The plan and this specification carry the fixes. A second set of cases
 (S1 to S5) was raised later by reading the plan, and each of them held for the
-plan as first written.
+plan as first written. S6 and S7 came from the first layout of the top, and
+their fixes changed the floorplan and the clock structure.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +78,13 @@ plan as first written.
      - Out-of-map addresses dropped by the gather still take bank space, so valid addresses are lost to a false overflow.
      - The receiver drops out-of-map addresses before they are counted, and the gather has no filter.
      - bench run ``errors``: a 32 x 32 map with 100 addresses beyond column 31 in row 0 and 2,000 valid ones after them
+   * - S6
+     - high
+     - The hub beside the four spike buffer macros is 29.4 um wide, so the receiver, the row start tables and the gather spill into the 12 um channel between the band and the arm, and global route keeps 4,463 congested gcells.
+     - The band's two columns under the notch stand on the south edge, which gathers the band's spare height into a 44 x 290 um region at the inner corner for the hub.
+     - global route of the placed top with no overflow (run ``sce_top_hub``); floorplan check in CI
+   * - S7
+     - high
+     - On one tree with the tiles, the builder spreads the registers' clock over 400 ps, clocks the encoder's gates 550 ps before the flops that drive their enables (-763 ps), and leaves hold at -266 ps on membrane macro inputs after 13,003 buffers.
+     - The tree serves the top's own registers. Tiles and SRAMs get branches of their own, timed to their targets, and the register tree is delayed behind the root chain. The encoder takes a window through a skid register, so the gate enables come from flops.
+     - top clock tree runs (run ``sce_top_cts_2``); bench, all nine runs, for the skid register

@@ -178,7 +178,8 @@ configuration to its reset values. The first cycle with ``s_axis_tready`` high
 after reset is the first cycle out of reset. A spike packet can be taken from
 that cycle, and a strobe in that cycle is pending and starts its step after the
 membrane clear, once a packet is closed. A configuration packet waits for the
-clear (256 cycles and the pipeline, under 300 cycles).
+clear, which ends 305 cycles after ``rst_n`` rises (the reset synchronizer, the
+256 clear cycles and the pipeline).
 
 Collisions
 ==========

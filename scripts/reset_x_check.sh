@@ -59,11 +59,13 @@ sources+=("$root"/tb/models/*.v "$root/tb/sce_reset_x_tb.v")
 defines=()
 [ $level = tile ] && defines+=(-DRESET_X_TILE)
 
-# The kit models carry edge paths under ifnone that Icarus cannot time, which it says for every cell
-# without stopping, so those lines are left in the log only.
+# vvp waits on memory for most of a full-top run, and huge pages for its heap take about a quarter
+# off the time.
+export GLIBC_TUNABLES=glibc.malloc.hugetlb=1
+
 if ! iverilog -g2012 -o "$work/reset_x.vvp" -s sce_reset_x_tb "${defines[@]}" "${sources[@]}" \
         > "$work/compile.log" 2>&1; then
-    grep -v 'sorry: ifnone' "$work/compile.log" | head -20 >&2
+    head -20 "$work/compile.log" >&2
     fail "compile failed, see $work/compile.log"
 fi
 

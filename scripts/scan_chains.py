@@ -218,7 +218,7 @@ def trace(name, modules, cells, traced):
         endings[source] = (bit, inverted)
 
     chains = {}
-    chained = 0
+    chained = set()
     for bit in port_bits(module, "scan_in"):
         index = int(bit[bit.index("[") + 1:-1])
         source = ("port", bit)
@@ -246,10 +246,11 @@ def trace(name, modules, cells, traced):
             if len(elements) > 10 ** 6:
                 raise TraceError(f"{name}: chain {index} does not end")
         chains[index] = (length, inverted, elements)
-        chained += len(elements)
+        chained.update(elements)
 
-    if chained != len(scan_inputs):
-        raise TraceError(f"{name}: {len(scan_inputs) - chained} scan elements are on no chain")
+    loose = [element for element, _ in scan_inputs if element not in chained]
+    if loose:
+        raise TraceError(f"{name}: {len(loose)} scan elements are on no chain, such as {loose[0][0]}")
     traced[name] = chains
     return chains
 

@@ -31,9 +31,13 @@ if grep -qE '^\s*module\s+sce_top\b' "${netlists[@]}"; then
     defines+=(-DSCAN_TOP)
 fi
 
-work=$root/build/scan_shift/$(basename "${netlists[0]}" .v)
+work=$root/build/scan_shift/$top-$(basename "${netlists[0]}" .v)
 "$root/scripts/asap7_cell_models.sh" "$work" || fail "no cell models"
 cells=("$work/cells_R.v" "$work/cells_L.v" "$work/cells_SL.v")
+
+# vvp waits on memory for most of a full-top run, and huge pages for its heap take about a quarter
+# off the time.
+export GLIBC_TUNABLES=glibc.malloc.hugetlb=1
 
 # Chains from the netlist
 python3 "$root/scripts/scan_chains.py" "${netlists[@]}" --top $top \
@@ -44,7 +48,7 @@ python3 "$root/scripts/scan_chains.py" "${netlists[@]}" --top $top \
 if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s sce_scan_shift_tb "${defines[@]}" \
         "${netlists[@]}" "${cells[@]}" "$root"/tb/models/*.v "$root/tb/sce_scan_shift_tb.v" \
         > "$work/compile.log" 2>&1; then
-    grep -v 'sorry: ifnone' "$work/compile.log" | head -20 >&2
+    head -20 "$work/compile.log" >&2
     fail "compile failed, see $work/compile.log"
 fi
 vvp -n "$work/scan_shift.vvp" +chains="$work/chains.hex" > "$work/shift.log" 2>&1 \

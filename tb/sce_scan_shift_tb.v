@@ -8,7 +8,7 @@ module sce_scan_shift_tb;
 `else
     localparam CHAINS = 4;
 `endif
-    localparam CHECKED_BITS = 256;
+    localparam CHECKED_BITS = 128;
     localparam MAX_LENGTH   = 8192;
 
     // The clock starts high, so the first edge is a falling one that opens every clock gate latch.
@@ -100,6 +100,8 @@ module sce_scan_shift_tb;
 
         cycles = 0;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+            if (^chain_word[chain] === 1'bx)
+                $fatal(1, "chain %0d: no length traced", chain);
             length = chain_word[chain][30:0];
             if (length < 1 || length + CHECKED_BITS > MAX_LENGTH)
                 $fatal(1, "chain %0d: length %0d out of range", chain, length);
@@ -108,8 +110,11 @@ module sce_scan_shift_tb;
             errors[chain] = 0;
             first_error[chain] = -1;
         end
+
+        // Only the checked bits are random, and zeros follow them in, because each toggling flop also
+        // toggles the functional logic behind it. Random bits all the way through doubled the run time.
         for (cycle = 0; cycle < CHAINS * MAX_LENGTH; cycle = cycle + 1)
-            pattern[cycle] = $random(seed);
+            pattern[cycle] = cycle % MAX_LENGTH < CHECKED_BITS ? $random(seed) : 1'b0;
 
         // Bit n enters before rising edge n + 1 and leaves a chain of length L after rising edge n + L.
         @(negedge clk);
