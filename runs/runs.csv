@@ -16,3 +16,10 @@ sce_top_cts,top,4_cts,62ec5be,-128.3,-18649,-146.4,,,7744,LVT tree with 816 ps m
 sce_top_cts_tap3,top,4_1_cts,62ec5be,,,,,,,SRAM taps by Elmore estimate; five SRAMs 156 to 312 ps late; stopped before repair
 sce_top_cts_tap4,top,4_1_cts,62ec5be,-282.4,-4092,-171.1,,,,SRAM taps timed in four trials; 12 of 22 SRAMs 7 to 66 ps ahead and 7 up to 246 ps late; hold repair stopped at 13116 buffers (RSZ-0060)
 sce_top_grt,top,5_1_grt,62ec5be,,,,4463,,,global route of the sce_top_cts tree on M2 to M7; 4463 congested gcells at iteration 25 around the inner corner where the hub logic spills; stopped in its second round
+sce_top_place_hub,top,3_place,668cd85,-19.6,-19.6,,0,,6438,band columns under the notch on the south edge; hub region 44 x 290 um; scratch global route of the placed top with no overflow
+sce_top_place_skid,top,3_place,2ad4580,0.0,0,,,,6438,encoder window skid register; placed WNS met at SS with scan and ideal clock
+sce_top_cts_macro_tree,top,4_1_cts,668cd85,-238.9,-1101.5,-265.6,,,,tiles and SRAMs on the builder's macro tree; registers 732 to 1120 ps; clock gate enables -763 ps before repair; stopped with RSZ-0060 at 13003 hold buffers
+sce_top_cts_branches,top,4_cts,2ad4580,1.8,0,-80.2,,,,own branches for tiles and SRAMs; setup repaired to zero left hold repair 33 buffers for 2562 endpoints (RSZ-0064)
+sce_top_cts_2,top,4_cts,2ad4580,4.5,0,5.0,,,,own branches; setup margin 20 then hold with -allow_setup_violations; 6129 hold buffers; tiles +21 to +44 ps from the register mean
+sce_top_grt_2,top,5_1_grt,2ad4580,-111.8,-9382,,0,,,no overflow on M2 to M7; worst paths hub reset to spike buffer gate enables and receiver beat registers; incremental repair skipped
+sce_tile_recovery,tile,signoff,ad9e340,10.2,0,6.3,0,0,4107,SIGNOFF PASS after leakage recovery before the final report; 8409 swaps; SLVT 3.9% RVT 83.8%; TT leakage 72.8 to 17.5 uW

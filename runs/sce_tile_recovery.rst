@@ -126,3 +126,28 @@ final report already has a hook of its own. The timing views carry no leakage,
 so the top's leakage record must add the tile's own figure for each of the 16
 copies. The stage times with the flow SDC, which leaves ``scan_en`` free, and
 sign-off then timed both modes on their own SDCs.
+
+Sign-off after recovery
+=======================
+
+The tile was taken through the stage in its own build (``make tile-recover``
+and ``make tile-views`` at commit ad9e340) and signed off with ``--record``::
+
+   SIGNOFF PASS sce_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ===========  ===========
+Figure (``signoff``)                   Before       After
+=====================================  ===========  ===========
+setup at SS, func                      +15.5 ps     +10.2 ps
+hold at FF                             +6.3 ps      +6.3 ps
+static IR drop, VDD                    0.71%        0.71%
+workload power at TT                   8.57 mW      8.35 mW
+=====================================  ===========  ===========
+
+``make tile-leakage`` reads both databases of that build::
+
+   Vt mix of 6_1_fill.odb: RVT 62.1%, LVT 13.9%, SLVT 23.9%; 72.82 uW at TT
+   Vt mix of 6_final.odb:  RVT 83.8%, LVT 12.3%, SLVT 3.9%; 17.50 uW at TT
+
+The power figure changed by more than the record's tolerance, so the run was
+recorded again (``runs/signoff.csv``).
