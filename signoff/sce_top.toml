@@ -1,5 +1,7 @@
 include = "signoff/sce_top.limits.toml"
 design = "design.json"
+# 16 tiles and 22 macros: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/sce_top/results/asap7/sce_top/base/1_2_yosys.v"

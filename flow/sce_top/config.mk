@@ -105,7 +105,8 @@ export HOLD_SLACK_MARGIN = 5
 
 # Global route
 # Incremental repair_design after global route took over 40 minutes on the top for a change of
-# well under 1% of its nets, so it is left out and the routed database gets its repair as an ECO.
+# well under 1% of its nets, so it is left out. What timing misses remain is left to an ECO on the
+# routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report

@@ -35,7 +35,7 @@ for {set index 0} {$index < $::env(TOP_REGISTER_TREE_DELAY)} {incr index} {
   if {$index == $::env(TOP_REGISTER_TREE_DELAY) - 1} {
     set input $delayed
   } else {
-    set input [odb::dbNet_create $block "clk_register_tree_delay_$index"]
+    set input [odb::dbNet_create $block "clk_register_tree_delay_net_$index"]
     $input setSigType CLOCK
   }
   [$pad findITerm Y] connect $input
@@ -175,7 +175,7 @@ proc pad_branch {name local_input count} {
     $pad setLocation [expr {int($x)}] [expr {int($y)}]
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $net
-    set net [new_clock_net "${name}_clock_pad_$index"]
+    set net [new_clock_net "${name}_clock_pad_net_$index"]
     [$pad findITerm Y] connect $net
   }
   $local_input disconnect

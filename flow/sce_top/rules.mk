@@ -49,3 +49,40 @@ build/sce_top/sce_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/sce_top/pictur
 		openroad -no_splash -exit flow/sce_top/picture.tcl > build/sce_top/picture.log 2>&1
 	PICTURE_BOXES=build/sce_top/placed_boxes.txt PICTURE_OUT=$@ PICTURE_WIDTH=720 \
 		klayout -zz -r flow/sce_top/picture.py >> build/sce_top/picture.log 2>&1
+
+# Hand-off views of the top: LEF, and Liberty for each corner written in a session of its own
+TOP_HANDOFF = build/handoff/sce_top
+TOP_VIEW_DB = $(TOP_RESULTS)/6_final.odb
+TOP_VIEW_SDC = constraints/sce_top_func.sdc
+top_corner_libs = $(shell $(TOP_ORFS) -s print-$(1)_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //') $(SRAM_VIEW_LIBS)
+SRAM_VIEW_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+TOP_LIBS_ss = $(call top_corner_libs,WC) $(TOP_VIEWS)/sce_tile_ss.lib
+TOP_LIBS_tt = $(call top_corner_libs,TC) $(TOP_VIEWS)/sce_tile_tt.lib
+TOP_LIBS_ff = $(call top_corner_libs,BC) $(TOP_VIEWS)/sce_tile_ff.lib
+
+.PHONY: top-views handoff
+top-views: $(TOP_HANDOFF)/sce_top.lef $(foreach corner,ss tt ff,$(TOP_HANDOFF)/sce_top_$(corner).lib)
+
+$(TOP_HANDOFF)/sce_top.lef: $(TOP_VIEW_DB)
+	mkdir -p $(TOP_HANDOFF)
+	VIEW_DB=$(TOP_VIEW_DB) VIEW_OUT=$@ openroad -no_splash -exit flow/sce_top/write_lef.tcl > $(TOP_HANDOFF)/sce_top_lef.log 2>&1
+
+$(TOP_HANDOFF)/sce_top_%.lib: $(TOP_VIEW_DB) $(TOP_VIEW_SDC) constraints/sce_top_common.sdc
+	mkdir -p $(TOP_HANDOFF)
+	VIEW_LIBS="$(TOP_LIBS_$*)" VIEW_DB=$(TOP_VIEW_DB) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=$* VIEW_OUT=$@ \
+		VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		openroad -no_splash -exit flow/sce_top/write_lib.tcl > $(TOP_HANDOFF)/sce_top_$*.log 2>&1
+
+# Everything a chip integration team takes, for both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
+handoff: tile-views top-views
+	mkdir -p build/handoff/sce_tile
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef build/handoff/sce_tile/
+	cp $(VIEWS)/sce_tile.lef $(VIEWS)/sce_tile_ss.lib $(VIEWS)/sce_tile_tt.lib $(VIEWS)/sce_tile_ff.lib build/handoff/sce_tile/
+	cp constraints/sce_tile_common.sdc constraints/sce_tile_func.sdc constraints/sce_tile_shift.sdc build/handoff/sce_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/
+	cp constraints/sce_top_common.sdc constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_HANDOFF)/
+
+# Routed top picture, from the final report's routing image
+.PHONY: top-picture-routed
+top-picture-routed:
+	convert $(TOP_WORK)/reports/asap7/sce_top/base/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png
