@@ -526,3 +526,26 @@ rows, M5 and M6 straps over its logic and macros, and a mesh on M8 and M9
 over the whole L that reaches the tiles' M6 pins through stacked vias. M7 is
 kept for the top's signals. IR analysis uses 1.5 mW for each 256x256 macro
 and 0.6 mW for each 256x64 macro.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2ad4580. Its last change gave the encoder's window
+stage a skid register, because the ready of every encoder stage reached the
+row buffers' clock gate enables (the top's first clock tree run). From then on
+an RTL change needs a reason from a report, a review or a failing test, and
+the change and its reason are listed here.
+
+The sizes below are measured on the routed databases of that RTL (runs
+``sce_tile_recovery`` and ``sce_top_route``). The top's rows cover the
+channels, the hub region and the columns' middles, so its own cells fill only
+a small part of them.
+
+==========  ==============================  ===========  ======================================
+Level       Die                             Area         Utilization
+==========  ==============================  ===========  ======================================
+sce_tile    118.056 x 60.108 um             7,096 um2    61.7% of the core (4,107 um2 of cells)
+sce_top     L in 699.030 x 466.020 um,      267,102 um2  63.3% of the die in macros and cells;
+            notch 279.612 x 209.790 um                   own cells 6,574 um2 on 84,264 um2 of
+                                                         rows (7.8%)
+==========  ==============================  ===========  ======================================

@@ -54,14 +54,17 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside reset pin into the two-flop reset synchronizer"
 
+# Scan data reaches a tile's scan inputs only through the stitched chains, and in func mode
+# scan_en holds every flop on its functional input.
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take scan data through their scan muxes while the tester holds rst_n high"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles' chain heads, read only while scan_en is high in shift mode"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's chains, with the tile chains joined in pairs, are stitched after placement"
