@@ -109,5 +109,8 @@ export HOLD_SLACK_MARGIN = 5
 # routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Timing ECO on the routed database (make top-eco)
+export TOP_ECO_SETUP_MARGIN = 5
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

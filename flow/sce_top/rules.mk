@@ -50,6 +50,18 @@ build/sce_top/sce_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/sce_top/pictur
 	PICTURE_BOXES=build/sce_top/placed_boxes.txt PICTURE_OUT=$@ PICTURE_WIDTH=720 \
 		klayout -zz -r flow/sce_top/picture.py >> build/sce_top/picture.log 2>&1
 
+# Timing ECO on the routed top, then the ECO variant's final report and GDS
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sce_top/eco
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_1_merged.gds
+	echo 'if {[catch {source $(CURDIR)/flow/sce_top/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' | \
+		TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=eco open_6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Hand-off views of the top: LEF, and Liberty for each corner written in a session of its own
 TOP_HANDOFF = build/handoff/sce_top
 TOP_VIEW_DB = $(TOP_RESULTS)/6_final.odb

@@ -1,0 +1,77 @@
+# Timing ECO on the routed top
+# Slew, setup and hold are repaired with the final report's extracted parasitics, and only the nets of
+# cells that were added, resized or moved are routed again. The result is the ECO variant's
+# 6_1_fill.odb, from which the flow's final report and GDS stages run as usual.
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_ECO_SPEF)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Cells before the edits
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance first, then setup with a small margin for the rerouted nets, which hold
+# repair may spend.
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+repair_timing -setup -setup_margin 0 -verbose
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] &&
+      [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact [list POWER GROUND] [$net getSigType]] < 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 961 "ECO routes [dict size $touched] nets again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
