@@ -1,0 +1,88 @@
+=========================
+Top sign-off, first run
+=========================
+
+``signoff run signoff/sce_top.toml -j 8`` ran every check on the routed top
+of run ``sce_top_route`` (commit 3dfb78a configuration, with ``patience = 3``),
+in modes ``func`` and ``shift`` at SS, TT and FF. Its verdict is SIGNOFF FAIL.
+The project's own checks ran beside it on the same netlist. Every miss is in
+``signoff/pending``.
+
+An earlier attempt on the same database stopped in every check that reads the
+netlist, because clock pad nets shared their buffers' names (run record
+``sce_top_route``). This is the run after the rename.
+
+Checks
+======
+
+==============  ========  ==================================================
+Check           Result    Figure or first failing item
+==============  ========  ==================================================
+lock, design    pass
+bench           pass      9 runs; ``bench_timestep_cycles`` 6,235
+coverage        pass
+mutants         pass
+gatesim         pass      18 of 18 (synthesized and final netlists)
+size            pass      own cells only; the tiles are not counted
+structure       pass
+placement       pass
+macros          pass      15 of 15
+grid            pass
+parasitics      pass
+corners         pass      one RC rule set serves SS and FF
+routing         pass      6 of 6
+lvs             pass      metal and vias traced to the cells' pins
+ir              pass      0.88% and 0.65% on the two rails, against 2%
+power           pass      each tile counted with its own run (8.345 mW); SRAM power is an estimate
+sdc             pass
+constrained     pass
+exceptions      pass
+slack           fail      setup -39.1 ps at SS (112 endpoints); hold -44.8 ps at SS, -72.7 ps at TT, -89.8 ps at FF (958 endpoints)
+electrical      fail      369 pins over the 150 ps slew limit at SS, worst 1.104 ns on encoder clock gate SE pins
+clocks          fail      clock slew 219.7 ps at TT on 5 encoder row buffer clock pins (limit 60 ps)
+equiv           fail      64 tile scan inputs differ from the synthesized netlist
+rtl             fail      m_axis_tkeep bits 0, 2, 4, 7 and 1,645 encoder registers differ; 99 RTL registers have no partner
+crossings       fail      32 unlisted crossings scan_in to tile scan inputs; the shift-mode rst_n entry matched nothing
+drc             running   at the time of writing, on 658 windows of the top's GDS
+==============  ========  ==================================================
+
+The worst setup path runs from the column reset register of the broadcast to
+a tile's ``rst_n``::
+
+   fail setup/func/SS: -0.039075 ns (at least 0), u_broadcast/g_column[6].reset_n$_DFF_P_/QN to u_tile_12/rst_n; 112 of 23955 endpoints miss
+
+The worst hold path runs from the fire data register of the broadcast to the
+encoder's row buffer. Most hold misses are at FF, because the repair after the
+tree worked on placement parasitics and the routed clock arrives differently.
+
+The slew misses come from one cloned driver of the scan enable that feeds the
+encoder's clock gates, which no repair buffered after the tree. The RTL check
+fails on the encoder. The gate-level bench passes every run on both netlists,
+so the difference lies in states that the bench does not reach or in how the
+check pairs registers that synthesis removed; the cause is not found yet.
+
+Project's own checks
+====================
+
+===============================  ========  ===========================================
+Check                            Result    Figure
+===============================  ========  ===========================================
+scan shift, routed top netlist   pass      36 chains, 128 bits through each
+four-state reset, routed top     pass      no control output unknown after reset
+Vt mix at TT, own cells          pass      RVT 63.5%, LVT 26.2%, SLVT 10.3%
+leakage at TT, own cells         record    81.3 uW, plus 2,835.8 uW in SRAMs (estimate)
+flat timing, func at SS          fail      setup -83.9 ps (889 endpoints), hold -44.8 ps
+flat timing, shift at SS         fail      hold -44.8 ps (212 endpoints)
+flat timing, func at FF          fail      setup +164.1 ps; hold -89.8 ps (1,501 endpoints)
+===============================  ========  ===========================================
+
+Flat timing reads the routed top, every tile expanded from the tile's routed
+netlist, and each level's SPEF from sign-off. Its worst path is the same column
+reset register into a tile, here through the tile's own reset fan-out to its
+threshold registers, which the tile's Liberty view does not show::
+
+   Startpoint: u_broadcast/g_column[6].reset_n$_DFF_P_
+   Endpoint: u_tile_12/threshold[1]$_SDFFE_PN1P_
+                                -83.9   slack (VIOLATED)
+
+Flat timing of mode shift at FF had not finished at the time of writing.

@@ -17,7 +17,8 @@ recovery (tile flow of commit ad9e340, run `sce_tile_recovery`). The top is
 routed to GDS (flow of commit 2ad4580 with the net names of commit 3dfb78a,
 run `sce_top_route`) and has been through one full `signoff` run in both
 modes at SS, TT and FF (run `sce_top_signoff`). That run fails on setup and
-hold, on slew, and on the equivalence and RTL checks, and each miss stands in
+hold, on slew and clock slew, on the equivalence, RTL and crossing checks, and
+its DRC check was still running at landing. Each miss stands in
 `signoff/pending` with its figure. The RTL is frozen (see below). Figures name
 the run in `runs/` that made them. Figures that rest on the SRAMs'
 typical-only views are estimates.
@@ -30,15 +31,15 @@ typical-only views are estimates.
 | Hold at FF | 8 ps uncertainty | +6.3 ps, `signoff` (`sce_tile_recovery`) | -89.8 ps, 958 endpoints (TT -72.7, SS -44.8), `signoff` (`sce_top_signoff`): open |
 | Scan shift mode | 10 ns | met, `signoff` | setup met; hold as in func, `signoff`: open |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Flat timing across the hierarchy | clean | | see `runs/sce_top_signoff.rst` |
+| Flat timing across the hierarchy | clean | | setup -83.9 ps at SS, hold -89.8 ps at FF, `make flat-timing` (`sce_top_signoff`): open |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile, asserted | 21 in all, asserted in every bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 83.8%, SLVT 3.9% after recovery | RVT 63.5%, SLVT 10.3% routed, before recovery |
 | Leakage at TT | before and after recovery | 72.8 uW before, 17.5 uW after | 81.3 uW in own cells before recovery, plus 16 x 17.5 uW in tiles and 2,836 uW in SRAMs (estimate); recovery not run |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | 0.71%, `signoff` | within 2%, `signoff` (`sce_top_signoff`) |
-| DRC, LVS | no error class beyond a stock block's | clean, `signoff` | LVS clean; DRC in `runs/sce_top_signoff.rst` |
+| Static IR drop | 3% per rail, 1% tile and 2% top | 0.71%, `signoff` | 0.88% and 0.65% (estimate: SRAM power from the specification), `signoff` (`sce_top_signoff`) |
+| DRC, LVS | no error class beyond a stock block's | clean, `signoff` | LVS clean; DRC still running at landing (`sce_top_signoff`) |
 | Cells | tile 26,000, top 18,000 (plan) | 24,930 synthesized, 28,776 routed | 46,901 routed own cells (about 31,600 synthesized) |
 | Scan chains | every chain flushed | 4 of 1,083 to 1,085, shift simulation passes | 36, longest 2,170; shift simulation passes on the routed netlist |
 | Four-state reset | no unknown control output | passes on the routed netlist | passes on the routed netlist |
@@ -51,7 +52,9 @@ levels. Open at the top: setup and hold after routing, slew on the scan enable
 of the encoder's clock gates and on five clock pins, the equivalence of the
 tile scan inputs that stitching connects, the RTL check of the encoder, and
 leakage recovery. The next step is the timing ECO on the routed database
-(`flow/sce_top/eco.tcl`, being tried at the time of writing), then recovery.
+(`make top-eco` runs `flow/sce_top/eco.tcl`; its first try repaired slew,
+setup and hold in its own timing but was stopped for memory in detailed route,
+run `sce_top_eco`), then recovery at the top and a second sign-off run.
 
 ## RTL freeze
 
