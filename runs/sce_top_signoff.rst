@@ -74,6 +74,7 @@ leakage at TT, own cells         record    81.3 uW, plus 2,835.8 uW in SRAMs (es
 flat timing, func at SS          fail      setup -83.9 ps (889 endpoints), hold -44.8 ps
 flat timing, shift at SS         fail      hold -44.8 ps (212 endpoints)
 flat timing, func at FF          fail      setup +164.1 ps; hold -89.8 ps (1,501 endpoints)
+flat timing, shift at FF         fail      hold -89.8 ps (1,508 endpoints)
 ===============================  ========  ===========================================
 
 Flat timing reads the routed top, every tile expanded from the tile's routed
@@ -85,4 +86,15 @@ threshold registers, which the tile's Liberty view does not show::
    Endpoint: u_tile_12/threshold[1]$_SDFFE_PN1P_
                                 -83.9   slack (VIOLATED)
 
-Flat timing of mode shift at FF had not finished at the time of writing.
+Every loaded net was annotated in all four sessions, which took about 6 minutes
+and 6.5 GB each.
+
+Hand-off views
+==============
+
+``make top-views`` wrote the top's LEF and its Liberty at SS, TT and FF from
+this database, each corner in a session of its own and with no input driver.
+The LEF gives the bounding box (699.03 x 466.02 um), and how it marks the notch
+free for the spike router was not checked. The flow's one SPEF leaves 89 nets of cloned clock gate
+outputs unmatched (STA-1650), so those arcs rest on no parasitics. Neither view
+has been read by a chip flow.
