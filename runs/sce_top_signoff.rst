@@ -61,6 +61,22 @@ fails on the encoder. The gate-level bench passes every run on both netlists,
 so the difference lies in states that the bench does not reach or in how the
 check pairs registers that synthesis removed; the cause is not found yet.
 
+Crossings and scan inputs
+=========================
+
+After the run, the crossing entries were changed: one ``other`` entry names
+the scan data from ``scan_in`` into the tiles' scan inputs in mode ``func``,
+and the shift-mode entry for ``rst_n`` is gone, since mode shift is not
+searched. ``signoff run --only equiv,crossings`` on the same database then
+passed crossings (4 of 4 items, and the pending row has been removed). Naming
+the tiles' scan inputs under ``[[inserted]]`` was tried in the same run and
+refused, because that key takes ports only::
+
+   error run: [[inserted]] ports: u_tile_*/scan_in* matches no port of the final netlist
+
+So equiv stays open until the RTL joins the tile chains in pairs as the
+stitching does.
+
 Project's own checks
 ====================
 

@@ -65,6 +65,6 @@ reason = "scan data into the tiles' chain heads, read only while scan_en is high
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's chains, with the tile chains joined in pairs, are stitched after placement"
