@@ -17,8 +17,9 @@ recovery (tile flow of commit ad9e340, run `sce_tile_recovery`). The top is
 routed to GDS (flow of commit 2ad4580 with the net names of commit 3dfb78a,
 run `sce_top_route`) and has been through one full `signoff` run in both
 modes at SS, TT and FF (run `sce_top_signoff`). That run fails on setup and
-hold, on slew and clock slew, on the equivalence, RTL and crossing checks, and
-its DRC check was still running at landing. Each miss stands in
+hold, on slew and clock slew, and on the equivalence, RTL and crossing checks
+(the crossing entries have since been mended and pass in a run of that check
+alone), and its DRC check was still running at landing. Each miss stands in
 `signoff/pending` with its figure. The RTL is frozen (see below). Figures name
 the run in `runs/` that made them. Figures that rest on the SRAMs'
 typical-only views are estimates.
