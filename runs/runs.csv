@@ -24,6 +24,6 @@ sce_top_cts_2,top,4_cts,2ad4580,4.5,0,5.0,,,,own branches; setup margin 20 then 
 sce_top_grt_2,top,5_1_grt,2ad4580,-111.8,-9382,,0,,,no overflow on M2 to M7; worst paths hub reset to spike buffer gate enables and receiver beat registers; incremental repair skipped
 sce_tile_recovery,tile,signoff,ad9e340,10.2,0,6.3,0,0,4107,SIGNOFF PASS after leakage recovery before the final report; 8409 swaps; SLVT 3.9% RVT 83.8%; TT leakage 72.8 to 17.5 uW
 sce_top_route,top,6_final,2ad4580,-34.4,-395.5,-89.9,0,0,6574,routed M2 to M7; 0 router violations after 8 iterations; flow final report with one SPEF; pad nets renamed (3dfb78a)
-sce_top_signoff,top,signoff,3dfb78a,-39.1,-1230,-89.8,0,,6574,SIGNOFF FAIL; slack electrical clocks equiv rtl crossings fail; lvs ir routing gatesim mutants pass; drc running at landing
+sce_top_signoff,top,signoff,3dfb78a,-39.1,-1230,-89.8,0,2635,6574,SIGNOFF FAIL with 22 passed; slack electrical clocks drc equiv rtl crossings record fail; lvs ir routing gatesim mutants levels pass
 sce_top_flat,top,flat_timing,3dfb78a,-83.9,-20068,-89.8,,,,flat timing with every tile expanded; func SS setup 889 endpoints; hold at FF 1501 (func) and 1508 (shift) endpoints
 sce_top_eco,top,eco,94141c6,3.9,0,5.0,,,,ECO repair by its own timing (128 slew buffers; 1362 hold buffers); incremental detailed route killed for memory; no database

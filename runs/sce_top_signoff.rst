@@ -4,7 +4,11 @@ Top sign-off, first run
 
 ``signoff run signoff/sce_top.toml -j 8`` ran every check on the routed top
 of run ``sce_top_route`` (commit 3dfb78a configuration, with ``patience = 3``),
-in modes ``func`` and ``shift`` at SS, TT and FF. Its verdict is SIGNOFF FAIL.
+in modes ``func`` and ``shift`` at SS, TT and FF. It took 84 minutes, most of
+them in DRC, and its verdict is SIGNOFF FAIL::
+
+   SIGNOFF FAIL sce_top (not signed off): 22 passed; failed: equiv, rtl, crossings, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
 The project's own checks ran beside it on the same netlist. Every miss is in
 ``signoff/pending``.
 
@@ -43,7 +47,10 @@ clocks          fail      clock slew 219.7 ps at TT on 5 encoder row buffer cloc
 equiv           fail      64 tile scan inputs differ from the synthesized netlist
 rtl             fail      m_axis_tkeep bits 0, 2, 4, 7 and 1,645 encoder registers differ; 99 RTL registers have no partner
 crossings       fail      32 unlisted crossings scan_in to tile scan inputs; the shift-mode rst_n entry matched nothing
-drc             running   at the time of writing, on 658 windows of the top's GDS
+drc             fail      2,635 markers of M7.W.2 (M7 over 640 nm wide in x) in 658 of 3,290 windows; 215,768 markers in 16 rules that stock blocks break too are not judged
+levels          pass      the tile's own run says PASS on the same GDS and RTL
+goals           pass      ``bench_timestep_cycles`` 6,235, at most 8,300
+record          fail      no recorded figures for sce_top yet
 ==============  ========  ==================================================
 
 The worst setup path runs from the column reset register of the broadcast to
@@ -54,6 +61,18 @@ a tile's ``rst_n``::
 The worst hold path runs from the fire data register of the broadcast to the
 encoder's row buffer. Most hold misses are at FF, because the repair after the
 tree worked on placement parasitics and the routed clock arrives differently.
+
+The DRC markers all lie at the x positions of the 1.2 um M9 straps (for
+example 416.80 um, inside the strap from 415.72 to 416.92 um), so the M6 to M9
+via stacks of the top's grid are the likely source. The tile has no M9 and no
+such marker.
+
+Clock figures from the clocks check: the registers' mean clock arrival is
+719 ps at SS, 555 ps at TT and 464 ps at FF; skew at the 227 port registers is
+45.1 ps at SS (limit 47.15 ps); clock skew over all registers is 306 ps.
+Power at TT on the workload is 243 mW, of which 227 mW is the tiles (each with
+its own run) and the SRAMs (1.5 and 0.6 mW each from the specification), so it
+is an estimate.
 
 The slew misses come from one cloned driver of the scan enable that feeds the
 encoder's clock gates, which no repair buffered after the tree. The RTL check

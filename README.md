@@ -16,11 +16,12 @@ an L-shaped outline.
 recovery (tile flow of commit ad9e340, run `sce_tile_recovery`). The top is
 routed to GDS (flow of commit 2ad4580 with the net names of commit 3dfb78a,
 run `sce_top_route`) and has been through one full `signoff` run in both
-modes at SS, TT and FF (run `sce_top_signoff`). That run fails on setup and
-hold, on slew and clock slew, and on the equivalence, RTL and crossing checks
-(the crossing entries have since been mended and pass in a run of that check
-alone), and its DRC check was still running at landing. Each miss stands in
-`signoff/pending` with its figure. The RTL is frozen (see below). Figures name
+modes at SS, TT and FF (run `sce_top_signoff`): SIGNOFF FAIL, 22 checks
+passed. It fails on setup and hold, on slew and clock slew, on one DRC rule
+(M7 width at the power grid's via stacks), on the equivalence and RTL checks,
+on crossings (the entries have since been mended and pass in a run of that
+check alone) and on the missing record. Each miss stands in `signoff/pending`
+with its figure. The RTL is frozen (see below). Figures name
 the run in `runs/` that made them. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
@@ -40,7 +41,7 @@ typical-only views are estimates.
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | 0.71%, `signoff` | 0.88% and 0.65% (estimate: SRAM power from the specification), `signoff` (`sce_top_signoff`) |
-| DRC, LVS | no error class beyond a stock block's | clean, `signoff` | LVS clean; DRC still running at landing (`sce_top_signoff`) |
+| DRC, LVS | no error class beyond a stock block's | clean, `signoff` | LVS clean; DRC 2,635 markers of M7.W.2 in 658 of 3,290 windows (`sce_top_signoff`): open |
 | Cells | tile 26,000, top 18,000 (plan) | 24,930 synthesized, 28,776 routed | 46,901 routed own cells (about 31,600 synthesized) |
 | Scan chains | every chain flushed | 4 of 1,083 to 1,085, shift simulation passes | 36, longest 2,170; shift simulation passes on the routed netlist |
 | Four-state reset | no unknown control output | passes on the routed netlist | passes on the routed netlist |
@@ -49,13 +50,19 @@ typical-only views are estimates.
 Closed: the tile's sign-off and its leakage recovery, the top's routing to
 GDS with no router violation, LVS and IR drop at the top, the time-step goal,
 the broadcast bound, channel widths, scan shift and the reset check at both
-levels. Open at the top: setup and hold after routing, slew on the scan enable
-of the encoder's clock gates and on five clock pins, the equivalence of the
+levels, skew at the top's port registers (45.1 ps at SS against 47.15). Open
+at the top: setup and hold after routing, slew on the scan enable of the
+encoder's clock gates and on five clock pins, the M7 width rule at the power
+grid's via stacks, the equivalence of the
 tile scan inputs that stitching connects, the RTL check of the encoder, and
 leakage recovery. The next step is the timing ECO on the routed database
 (`make top-eco` runs `flow/sce_top/eco.tcl`; its first try repaired slew,
 setup and hold in its own timing but was stopped for memory in detailed route,
 run `sce_top_eco`), then recovery at the top and a second sign-off run.
+`make signoff` has not yet been run end to end from a clean checkout. Both
+levels were built stage by stage with the same targets, and the top's routed
+database carries a net rename that the tree script now makes itself
+(run `sce_top_route`).
 
 ## RTL freeze
 
