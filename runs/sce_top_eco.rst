@@ -46,3 +46,14 @@ rest of the machine::
 No ECO database was written. The ECO must run again with the machine to
 itself (the full detailed route of the top peaked at 17.5 GB), and then go
 through the final report, the GDS and a sign-off run.
+
+Second try
+==========
+
+``make top-eco`` with 6 threads, beside the end of the sign-off run's DRC,
+repeated the repair with the same result and again routed 3,027 nets. Memory
+stayed under 27 GB this time, but the first iteration of the incremental
+detailed route reached only 20% in 12 minutes (1,240 violations), because it
+still visits every worker tile of the die. It was stopped at the end of the
+working session, with no ECO database. The next try needs the machine to
+itself, and a route limited to the touched nets' region would help.
