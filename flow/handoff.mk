@@ -9,9 +9,9 @@ HANDOFF_MODES = func shift
 SIGNOFF_OUT ?= build/signoff
 
 # Sources
-# The routed database of each level, or the ECO variant's when TOP_VIEW_DB names it. Every other
-# file of a level lies beside its database.
-TOP_VIEW_DB ?= $(TOP_RESULTS)/6_final.odb
+# The final database of each level, for the top the ECO variant's. Every other file of a level lies
+# beside its database.
+TOP_VIEW_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_VIEW_SDC = constraints/sce_top_func.sdc
 TILE_HANDOFF_DB ?= $(TILE_RESULTS)/6_final.odb
 TOP_SOURCE = $(basename $(TOP_VIEW_DB))
@@ -158,3 +158,33 @@ $(HANDOFF)/manifest.txt: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	  echo "Tile session SPEF   $(TILE_HANDOFF_SPEF)"; \
 	  echo; \
 	  cd $(HANDOFF) && md5sum $(patsubst $(HANDOFF)/%,%,$^); } > $@
+
+# Read-back of the top's views
+# For each corner, the routed top's ports are timed as its view writer times them, at a clock and a
+# data slew that lie between the view's table points, and the LEF and the Liberty are then read back
+# alone and timed the same way (scripts/view_readback.tcl). Each result ends in PASS or FAIL.
+READBACK = $(HANDOFF)/readback
+READBACK_CLOCK_SLEW = 20
+READBACK_DATA_SLEW = 30
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+.PHONY: handoff-readback
+handoff-readback: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/sce_top_$(corner).txt)
+
+$(READBACK)/sce_top_%_reference.txt: $(TOP_STAMPS) $(HANDOFF_STAMPS)/sce_tile_%_lib.md5 $(TOP_VIEW_SDC) \
+		constraints/sce_top_common.sdc flow/sce_top/write_lib.tcl flow/timing_view.tcl flow/read_parasitics.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW_LIBS="$(TOP_LIBS_$*)" VIEW_DB=$(TOP_VIEW_DB) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=$* VIEW_OUT=$@.lib \
+		VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_PORT_REPORT=$@ \
+		VIEW_CLOCK_SLEW=$(READBACK_CLOCK_SLEW) VIEW_DATA_SLEW=$(READBACK_DATA_SLEW) \
+		openroad -no_splash -exit flow/sce_top/write_lib.tcl > $(HANDOFF_LOGS)/readback_sce_top_$*_reference.log 2>&1
+	test -s $@
+
+$(READBACK)/sce_top_%.txt: $(READBACK)/sce_top_%_reference.txt $(TOP_HANDOFF)/sce_top_%.lib $(TOP_HANDOFF)/sce_top.lef \
+		scripts/view_readback.tcl scripts/view_wrapper.py
+	scripts/view_wrapper.py $(TOP_HANDOFF)/sce_top_$*.lib sce_top view_readback > $(READBACK)/sce_top_$*_wrapper.v
+	RB_TECH_LEF=$(TECH_LEF) RB_LEF=$(TOP_HANDOFF)/sce_top.lef RB_LIB=$(TOP_HANDOFF)/sce_top_$*.lib \
+		RB_WRAPPER=$(READBACK)/sce_top_$*_wrapper.v RB_CELL=sce_top RB_PERIOD=943 \
+		RB_CLOCK_SLEW=$(READBACK_CLOCK_SLEW) RB_DATA_SLEW=$(READBACK_DATA_SLEW) RB_HELD=scan_en \
+		RB_REFERENCE=$< RB_OUT=$@.new \
+		openroad -no_splash -exit scripts/view_readback.tcl > $(HANDOFF_LOGS)/readback_sce_top_$*.log 2>&1
+	mv $@.new $@

@@ -2,12 +2,13 @@
 # project's own checks on its final netlist and database.
 SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
-TOP_FINAL = $(TOP_RESULTS)/6_final
+# The top's final database is the ECO variant's (flow/sce_top/rules.mk).
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 
 .PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing
 
 # The tile's sign-off runs beside the top's build, which needs only the tile's views and GDS.
-TILE_SIGNOFF_CORES ?= 4
+TILE_SIGNOFF_CORES ?= 3
 signoff:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory -j2 signoff-tile top-final
@@ -25,6 +26,7 @@ signoff-tile: tile-final
 
 top-final: tile-final
 	$(TOP_STAMPED) finish
+	$(MAKE) --no-print-directory top-eco
 
 signoff-top: top-final
 	signoff run signoff/sce_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_top

@@ -8,7 +8,11 @@ set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_ECO_SPEF)
+# ASAP7 has one set of extraction rules, so the one SPEF is read for each corner. Read once without
+# a corner, the fast corner's hold came out a few ps off sign-off's.
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(TOP_ECO_SPEF)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

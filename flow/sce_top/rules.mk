@@ -2,9 +2,10 @@
 TOP_WORK = $(CURDIR)/build/sce_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sce_top/base
 TOP_VIEWS ?= $(CURDIR)/build/views
-# Detailed routing dominates the top's run, so it gets more threads than the tile. Results repeat
+# Detailed routing dominates the top's run, so it gets more threads than the tile: 12 of the 15
+# cores, which leaves three for the tile's sign-off beside the top's first stages. Results repeat
 # exactly only at a fixed thread count.
-TOP_CORES ?= 10
+TOP_CORES ?= 12
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
@@ -71,12 +72,27 @@ build/sce_top/sce_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/sce_top/pictur
 		klayout -zz -r flow/sce_top/picture.py >> build/sce_top/picture.log 2>&1
 
 # Timing ECO on the routed top, then the ECO variant's final report and GDS
+# The ECO is redone only when the content of its inputs changes: the routed top and its parasitics,
+# the tile's GDS that the merge takes, the script, the settings and the constraints.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sce_top/eco
-.PHONY: top-eco
-top-eco: $(TOP_RESULTS)/6_final.odb
+TOP_ECO_STAMP = $(TOP_WORK)/stamp_eco.md5
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
+	flow/sce_top/eco.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl flow/leakage_recovery.tcl \
+	$(sort $(wildcard constraints/sce_top_*.sdc))
+.PHONY: top-eco top-eco-run
+top-eco: top-gds
+	@stamp=$$(cat $(TOP_ECO_INPUTS) | md5sum | cut -d ' ' -f 1) && \
+	if [ -f $(TOP_ECO_RESULTS)/6_final.gds ] && [ "$$stamp" = "$$(cat $(TOP_ECO_STAMP) 2>/dev/null)" ]; then \
+	  echo "top-eco: kept, its inputs are unchanged"; \
+	else \
+	  rm -f $(TOP_ECO_STAMP) && $(MAKE) --no-print-directory top-eco-run && echo $$stamp > $(TOP_ECO_STAMP); \
+	fi
+
+top-eco-run:
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/
+	# The session opens the copied 6_final.odb and its SPEF; the final report writes the rest again.
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_1_merged.gds
 	echo 'if {[catch {source $(CURDIR)/flow/sce_top/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' | \
 		TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=eco open_6_final.odb
@@ -85,4 +101,4 @@ top-eco: $(TOP_RESULTS)/6_final.odb
 # Routed top picture, from the final report's routing image
 .PHONY: top-picture-routed
 top-picture-routed:
-	convert $(TOP_WORK)/reports/asap7/sce_top/base/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png
+	convert $(TOP_WORK)/reports/asap7/sce_top/eco/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png

@@ -54,6 +54,22 @@ sta::set_gated_clk_checks_enabled 1
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 
+# Read-back reference
+# With VIEW_PORT_REPORT, the ports are timed at one clock and one data slew as the view is, each figure
+# is written as "kind port,edge ps" for scripts/view_readback.tcl, and no view is written.
+if {[info exists ::env(VIEW_PORT_REPORT)]} {
+  set timing [time_view_ports clk scan_en [list $::env(VIEW_CLOCK_SLEW)] [list $::env(VIEW_DATA_SLEW)]]
+  set channel [open $::env(VIEW_PORT_REPORT) w]
+  dict for {kind values} $timing {
+    dict for {key list} $values {
+      puts $channel "$kind $key [lindex $list end]"
+    }
+  }
+  close $channel
+  puts "sce_top view: port figures written to $::env(VIEW_PORT_REPORT)"
+  exit 0
+}
+
 # Model
 # It gives the cell, its ports and their capacitance. Its checks and clock-to-output arcs are
 # replaced below: write_timing_model sets the derates aside, drives every port with an ideal edge

@@ -84,14 +84,14 @@ sizes are in the specification's section on RTL freeze.
 | `make top-cts`, `make top-grt`, `make top-route` | the top's flow through its clock tree, global route or detailed route |
 | `make tile-gds`, `make top-gds` | a level's flow to GDS, leakage recovery included |
 | `make tile-views` | the tile's LEF and Liberty for the top, under `build/views/` |
-| `make top-eco` | timing ECO on the routed top's extracted parasitics, as the `eco` flow variant |
+| `make top-eco` | timing ECO on the routed top's extracted parasitics, as the `eco` flow variant, then its final report and GDS; kept while its inputs' content is unchanged |
 | `make signoff-tile`, `make signoff-top` | one level's build, `signoff` run and own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
-| `make signoff` | both levels to GDS, then `signoff` (with `--record`) and the project's own checks; the tile's sign-off runs beside the top's build |
+| `make signoff` | both levels to GDS, the top through its ECO, then `signoff` (with `--record`) and the project's own checks; the tile's sign-off runs beside the top's build |
 | `make flat-timing` | flat timing of the top with every tile expanded, both modes at SS and FF |
 | `python3 model/gen_cases.py` | writes the testbench cases in `tests/cases/` from the reference model |
 
-The tile's flow runs on 8 threads (`NUM_CORES`) and the top's on 10
+The tile's flow runs on 8 threads (`NUM_CORES`) and the top's on 12
 (`TOP_CORES`), because results repeat exactly only at the same thread count.
 Each ORFS stage is kept when its inputs hash as when it was built, and redone
 with every later stage otherwise (`scripts/orfs_stamped.py`), so a kept build
