@@ -38,3 +38,7 @@ sce_top_rtl,top,rtl,1a0d248,,,,,,,rtl check on a placed top: before 4 of 79 outp
 sce_top_grt_nosplit,top,5_1_grt,1a0d248,-214.5,,-136.1,0,,,scratch: sce_top_grt_5's placement with no clock split after the tree; 7 threads
 sce_top_grt_m5split,top,5_1_grt,1a0d248,-242.2,,-196.5,0,,,scratch: sce_top_grt_5's placement with the split judged with M5 (32 nets); 7 threads
 sce_top_route_3,top,5_route,2a4c0d4,,,,,,,detailed route of sce_top_grt_5 stopped for time in its first iteration (8258 violations at 90% after 50 minutes on 10 threads)
+sce_tile_rebuild,tile,signoff,e400fcb,10.1,0,5.4,0,0,4116,tile rebuilt on a new machine from an empty build folder (make tile-final at 8 threads; 43 minutes to views); SIGNOFF PASS 27 checks; figures equal to sce_tile_reset; own checks pass
+sce_top_route_4,top,6_final,e400fcb,-165.9,-24132.2,-120.4,0,,,top rebuilt from an empty build folder at 12 threads; global route equal to sce_top_grt_5; detailed route 80 minutes with 0 violations; flow final report after leakage recovery; 172 slew misses; register clock arrivals at SS spread 593 to 935 ps
+sce_top_eco_2,top,eco,3a34d59,0.7,0,5.0,,,,ECO by its own timing (wire load models on new nets): 42 slew buffers, 3308 hold buffers, 1233 resized; 8201 nets routed again to 0 violations; stopped writing the marker file (ODB-0269) so no database
+sce_top_clock_gates,top,5_1_grt,e400fcb,-210.2,,-129.7,0,,,scratch global route of the tree: 143 clock gates' registers at 773 to 857 ps mean at SS against 959 ps for the free registers

@@ -7,7 +7,7 @@ sce_tile,excepted_endpoints,0
 sce_tile,exceptions,2
 sce_tile,hold_slack_ns,0.005426
 sce_tile,period_ns,0.943
-sce_tile,power_mw,8.39099
+sce_tile,power_mw,8.39133
 sce_tile,setup_slack_ns,0.010123
 sce_tile,synth_cells,27462
 sce_tile,timed_endpoints,18060

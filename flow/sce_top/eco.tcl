@@ -72,6 +72,9 @@ dict for {name net} $touched {
 utl::info FLW 961 "ECO routes [dict size $touched] nets again."
 
 global_route -end_incremental
+# The ECO variant has no report folder of its own until its final report, and the router writes its
+# markers only at the end: a missing folder lost a whole ECO route once (ODB-0269).
+file mkdir $::env(REPORTS_DIR)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement

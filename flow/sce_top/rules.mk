@@ -90,7 +90,7 @@ top-eco: top-gds
 
 top-eco-run:
 	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/sce_top/eco $(TOP_WORK)/logs/asap7/sce_top/eco
 	cp $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/
 	# The session opens the copied 6_final.odb and its SPEF; the final report writes the rest again.
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_1_merged.gds

@@ -12,25 +12,25 @@ an L-shaped outline.
 
 ![Routed top](doc/images/sce_top_routed.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (run
-`sce_tile_reset`, tile flow of commit 7eeac5e with the reset register of
-commit 040b703, leakage recovery included). The top is being rebuilt on that
-tile: at commit 2a4c0d4 it is placed, its clock tree is built and it is
-globally routed with no overflow (run `sce_top_grt_5`), but global route reads
-setup -198.9 ps and hold -137.0 ps. Its detailed routing was stopped for time
-in its first iteration and is the next run (see the run record "Top clock
-tree against global route"). The last routed top (commit 3dfb78a, run
-`sce_top_signoff`) gave SIGNOFF FAIL with 22 checks passed. Every miss stands
-in `signoff/pending` with its figure. Figures name the run in `runs/` that
-made them, and figures that rest on the SRAMs' typical-only views are
-estimates.
+**Status: not signed off.** The tile gives SIGNOFF PASS (runs
+`sce_tile_reset` and `sce_tile_rebuild`, the latter rebuilt from an empty
+build folder at commit e400fcb with equal figures). The top was rebuilt and
+routed with no router violation at commit e400fcb (run `sce_top_route_4`);
+its final report reads setup -165.9 ps at SS and hold -120.4 ps at FF, because
+the clock gates' branches land 100 to 190 ps ahead of the free registers
+(run record "Top rebuilt from an empty build folder, routed and ECO"). The
+first complete ECO repaired timing by its own estimate but stopped after its
+route on a missing report folder (ODB-0269, fixed), so no ECO database
+exists and the top has not been signed off on this build. Every miss stands
+in `signoff/pending`. Figures name the run in `runs/` that made them, and
+figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Targets and results
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_reset`) | open: -198.9 ps at global route (`sce_top_grt_5`); last routed top -39.1 ps (`sce_top_signoff`) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_reset`) | open: -137.0 ps at global route (`sce_top_grt_5`); last routed top -89.8 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_reset`) | open: -165.9 ps routed, flow final report (`sce_top_route_4`) |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_reset`) | open: -120.4 ps routed, flow final report (`sce_top_route_4`) |
 | Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open, with hold above |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
 | Flat timing across the hierarchy | clean | | open: rebuilt top after its tree, estimated wires, func only: setup -19.3 ps, hold -53.9 ps (`sce_tile_views`); the tile views agree with flat timing within 3.1 ps on every boundary pin |
@@ -101,8 +101,9 @@ folder resumes where its inputs changed.
 bench, coverage and mutant checks of `signoff` at both levels, the tile's flow
 through placement with `signoff run --early` on it and the floorplan and scan
 check, and the top's floorplan with the same two checks. `.ci/run` passed in
-31 minutes from a clean clone of commit 16c11a2 with an empty HOME and LANG
-unset, on 8 cores.
+20 minutes from a clean clone of commit 3a34d59 with an empty environment
+(HOME and LANG unset, PATH alone), on 8 cores at the lowest priority beside a
+top ECO run.
 
 The project needs these tools, all installed on the `chip` machine image:
 the `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
