@@ -78,7 +78,21 @@ TILE_VIEW_SPEF ?= $(if $(TILE_ROUTED),$(TILE_RESULTS)/6_final.spef)
 TILE_VIEW_SDC = constraints/sce_tile_view.sdc
 TILE_VIEW_CORNERS = ss tt ff
 
-tile-views: $(VIEWS)/sce_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(VIEWS)/sce_tile_$(corner).lib)
+TILE_VIEW_FILES = $(VIEWS)/sce_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(VIEWS)/sce_tile_$(corner).lib)
+
+# The views are written again only when the content of their inputs changes. The tile's stages are
+# dated anew by each stamped run (scripts/orfs_stamped.py), so by dates alone every call would write
+# the views again, under a top that may be reading them.
+TILE_VIEW_INPUTS = $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_VIEW_SDC) flow/sce_tile/write_lib.tcl \
+	flow/sce_tile/write_lef.tcl flow/timing_view.tcl
+tile-views:
+	@stamp=$$(cat $(TILE_VIEW_INPUTS) | md5sum | cut -d ' ' -f 1) && \
+	if [ "$$stamp" = "$$(cat $(VIEWS)/stamp.md5 2>/dev/null)" ] && ls $(TILE_VIEW_FILES) > /dev/null 2>&1; then \
+	  touch $(TILE_VIEW_FILES); echo "tile-views: kept, their inputs are unchanged"; \
+	else \
+	  rm -f $(VIEWS)/stamp.md5 $(TILE_VIEW_FILES) && $(MAKE) --no-print-directory $(TILE_VIEW_FILES) && \
+	  echo $$stamp > $(VIEWS)/stamp.md5; \
+	fi
 
 $(VIEWS)/sce_tile.lef: $(TILE_VIEW_DB)
 	mkdir -p $(VIEWS)

@@ -72,9 +72,10 @@ the notch, and the output stream leaves at the east end of the south edge.
 Power
 =====
 
-The supply pins are the straps of the macro's own mesh on M9, 1.2 um wide,
-with VDD and VSS alternating every 4.32 um over the whole L (run
-``sce_top_route``). The chip connects to them from ``Pad`` through V9, and
+The supply pins are the straps of the macro's own mesh on M9, 0.544 um wide
+(the widest M7 landing that M7.W.2 allows under their via stacks), with VDD
+and VSS alternating every 2.16 um, each net repeating every 4.32 um, over the
+whole L (the top's grid script, ``flow/sce_top/pdn.tcl``). The chip connects to them from ``Pad`` through V9, and
 its own M9 must stay off the L, which is obstructed there. The macro has no
 other supply pin and a single supply domain.
 

@@ -101,6 +101,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export TOP_SDC = $(PROJECT_DIR)/constraints/sce_top_flow.sdc
 export TOP_TILE_SS_LIB = $(TILE_VIEWS)/sce_tile_ss.lib
 export TOP_TREE_SLEW_MARGIN = 20
+# Clock gates whose registers lead the ungated registers by more than TOP_GATE_TOLERANCE (ps, at
+# SS) get tree buffers of about TOP_GATE_PAD_DELAY each in front of them, after the tree and again
+# on global-route parasitics (clock_gates.tcl).
+export TOP_GATE_TOLERANCE = 10
+export TOP_GATE_PAD_DELAY = 16
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
@@ -110,6 +115,7 @@ export HOLD_SLACK_MARGIN = 5
 # well under 1% of its nets, hold repair on global-route parasitics mended about one endpoint in
 # 8 s, and global route read the top 80 ps slower than the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_balance.tcl
 
 # Clock loads over this slew at SS (ps) are split off after the tree
 export TOP_CLOCK_PIN_SLEW = 70

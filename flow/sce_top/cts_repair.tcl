@@ -58,6 +58,13 @@ set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
+
+# Clock gates against the free registers, before the mean that the branches count from is taken
+source $::env(TOP_FLOW_DIR)/clock_gates.tcl
+::gate_balance::balance placement $::env(TOP_GATE_TOLERANCE) $::env(TOP_GATE_PAD_DELAY) {
+  detailed_placement
+  estimate_parasitics -placement
+}
 set leaf_mean [mean_clock_arrival clk ss]
 
 # Arrival at a pin at SS, taken midway between its early and late arrival as the register mean is.
