@@ -115,9 +115,14 @@ run with ``LANG=C.UTF-8``. The command runs its Python with ``-I``, which
 with no locale switches to UTF-8 and passes ``LC_CTYPE=C.UTF-8`` to the tools
 it starts. None of Yosys, ABC, Verilator or the compiled bench sets a locale
 from the environment, and every project input is ASCII. So the locale is not
-the cause, and the cause of that failure is open. One untested candidate is a
-reduced PATH, which would pick the older Verilator in ``/usr/bin``. CI still
-sets LANG, which does no harm.
+the cause, and the cause of that failure is open. The one remaining
+candidate, a reduced PATH that picks the older Verilator in ``/usr/bin``, was
+tried at commit 2ff20a4: ``signoff run signoff/sce_tile.toml --only mutants``
+under ``env -i`` with HOME set, LANG unset and ``/usr/bin`` first on PATH
+built the bench with Verilator 5.032 (Debian), and its baseline passed on
+every bench run (``PASS mutants 2 of 2``). So neither the locale nor that
+Verilator reproduces the failure, and without its log the cause cannot be
+read; it stays open. CI still sets LANG, which does no harm.
 
 Weaknesses found on the way
 ===========================

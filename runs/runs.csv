@@ -42,3 +42,4 @@ sce_tile_rebuild,tile,signoff,e400fcb,10.1,0,5.4,0,0,4116,tile rebuilt on a new 
 sce_top_route_4,top,6_final,e400fcb,-165.9,-24132.2,-120.4,0,,,top rebuilt from an empty build folder at 12 threads; global route equal to sce_top_grt_5; detailed route 80 minutes with 0 violations; flow final report after leakage recovery; 172 slew misses; register clock arrivals at SS spread 593 to 935 ps
 sce_top_eco_2,top,eco,3a34d59,0.7,0,5.0,,,,ECO by its own timing (wire load models on new nets): 42 slew buffers, 3308 hold buffers, 1233 resized; 8201 nets routed again to 0 violations; stopped writing the marker file (ODB-0269) so no database
 sce_top_clock_gates,top,5_1_grt,e400fcb,-210.2,,-129.7,0,,,scratch global route of the tree: 143 clock gates' registers at 773 to 857 ps mean at SS against 959 ps for the free registers
+sce_top_grt_6,top,5_1_grt,2ff20a4,-92.8,-12402.4,-134.6,0,,,clock gates and macro branches padded on the flow's global-route parasitics (1328 gate pads and 306 branch pads); timed in a fresh global route of the result (3 threads): gates lag the free registers by 31.8 ps on average at SS and lead by 22.4 ps at FF; setup against -198.9 ps in sce_top_grt_5
