@@ -383,6 +383,21 @@ A branch is built from an estimate of its delay, timed, built again from an
 earlier tap where it came late, and padded with delay buffers where it came
 early. The flow prints the result of each branch against its target.
 
+The tree builder balances the branches behind the top's 143 clock gates
+against the ungated tree by its own wire estimate. On global-route parasitics
+the ungated tree, whose nets run around the tiles, came out about 190 ps
+slower than on the placement estimate, and the gated registers then led the
+free ones by 80 to 146 ps at SS (run ``sce_top_grt_6``). So each gate whose
+registers lead the ungated registers' mean by more than 10 ps gets delay
+buffers (the tree's LVT buffer, about 16 ps each at SS) in front of its clock
+input: once after the tree on the placement estimate, and again after global
+route on its parasitics, where the tile and SRAM branches that now come early
+against the moved mean are padded too and the new buffers are routed
+incrementally. The pads balance the gates at SS, where setup binds. The
+ungated tree's extra delay is mostly wire, which does not scale between
+corners as the buffers do, so at FF the gated registers still lead by about
+20 to 50 ps, which hold repair covers.
+
 Sizes and margins
 =================
 

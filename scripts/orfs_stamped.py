@@ -125,6 +125,29 @@ def split_config(path):
     return split
 
 
+# The latest date of the inputs that stamps() read
+LATEST = [0.0]
+
+
+def content(path):
+    """A file's bytes, for a GDS with the dates of its library and structure records zeroed: the
+    flow writes the GDS again on every run, with that run's date in it."""
+    data = path.read_bytes()
+    if path.suffix != ".gds":
+        return data
+    out = bytearray(data)
+    offset = 0
+    while offset + 4 <= len(out):
+        length = int.from_bytes(out[offset:offset + 2], "big")
+        kind = int.from_bytes(out[offset + 2:offset + 4], "big")
+        if length < 4:
+            break
+        if kind in (0x0102, 0x0502):
+            out[offset + 4:offset + length] = bytes(length - 4)
+        offset += length
+    return bytes(out)
+
+
 def stamps(level, args):
     variables = dict(a.split("=", 1) for a in settings(args))
     views = variables.get("TILE_VIEWS", str(ROOT / "build/views"))
@@ -141,7 +164,8 @@ def stamps(level, args):
         for pattern in INPUTS[level][stage]:
             for path in expand(level, pattern, {"views": views, "tile_gds": tile_gds}):
                 digest.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
-                digest.update(path.read_bytes())
+                digest.update(content(path))
+                LATEST[0] = max(LATEST[0], path.stat().st_mtime)
         result[stage] = digest.hexdigest()
         digest = hashlib.sha256(result[stage].encode())
     return result
@@ -184,7 +208,10 @@ def main():
         # Results whose inputs are unchanged are dated after them, stage by stage, and the results of
         # the first changed stage and all after it are removed, since ORFS does not see every input.
         found = files_by_stage(work, level, variant)
-        base = time.time() - 30
+        # Results are dated after the latest input, which make may have touched a moment ago.
+        base = max(time.time() - 30, LATEST[0] + 1)
+        if base + len(STAGES) > time.time():
+            time.sleep(base + len(STAGES) - time.time())
         kept = []
         for index, stage in enumerate(STAGES):
             if stored.get(stage) != current[stage] or not found[stage]:

@@ -81,7 +81,7 @@ TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TILE_R
 	$(sort $(wildcard constraints/sce_top_*.sdc))
 .PHONY: top-eco top-eco-run
 top-eco: top-gds
-	@stamp=$$(cat $(TOP_ECO_INPUTS) | md5sum | cut -d ' ' -f 1) && \
+	@stamp=$$(scripts/content_hash.py $(TOP_ECO_INPUTS)) && \
 	if [ -f $(TOP_ECO_RESULTS)/6_final.gds ] && [ "$$stamp" = "$$(cat $(TOP_ECO_STAMP) 2>/dev/null)" ]; then \
 	  echo "top-eco: kept, its inputs are unchanged"; \
 	else \
