@@ -43,3 +43,6 @@ sce_top_route_4,top,6_final,e400fcb,-165.9,-24132.2,-120.4,0,,,top rebuilt from 
 sce_top_eco_2,top,eco,3a34d59,0.7,0,5.0,,,,ECO by its own timing (wire load models on new nets): 42 slew buffers, 3308 hold buffers, 1233 resized; 8201 nets routed again to 0 violations; stopped writing the marker file (ODB-0269) so no database
 sce_top_clock_gates,top,5_1_grt,e400fcb,-210.2,,-129.7,0,,,scratch global route of the tree: 143 clock gates' registers at 773 to 857 ps mean at SS against 959 ps for the free registers
 sce_top_grt_6,top,5_1_grt,2ff20a4,-92.8,-12402.4,-134.6,0,,,clock gates and macro branches padded on the flow's global-route parasitics (1328 gate pads and 306 branch pads); timed in a fresh global route of the result (3 threads): gates lag the free registers by 31.8 ps on average at SS and lead by 22.4 ps at FF; setup against -198.9 ps in sce_top_grt_5
+sce_top_route_5,top,6_final,240b553,-79.7,,-104.4,0,0,,clock gates padded after the tree and on global route; detailed route 92 minutes to 0 violations (19.1 GB); flow final report after leakage recovery (before: hold -142.2); 192 slew misses; own cells RVT 63.3 to 89.1% and SLVT 8.5 to 0.7%
+sce_top_eco_3,top,eco,240b553,-1.3,-1.3,5.0,,,,ECO by its own timing (wire load models on new nets): 50 slew buffers; 5357 hold buffers on 4813 endpoints; 565 resized after hold; 11194 nets routed again
+sce_tile_rebuild_2,tile,signoff,41f43a6,10.1,0,5.4,0,0,4116,tile rebuilt again from an empty build folder (make tile-final at 8 threads; 37 minutes to views); SIGNOFF PASS 27 checks; signoff.csv unchanged; own checks pass

@@ -1,0 +1,133 @@
+=====================================================
+Clock gates balanced on global route, routed and ECO
+=====================================================
+
+The build machine started with an empty build folder again, so both levels
+were built from the project's make targets: the tile at commit 41f43a6, the
+top at commit 2ff20a4 through global route, and its detailed route, final
+report and ECO with the scripts of commit 240b553 (which changes no stage of
+the top before its final report).
+
+Tile
+====
+
+``make tile-final`` at 8 threads took 37 minutes to the tile's views, and
+``make signoff-tile`` (run ``sce_tile_rebuild_2``) gave::
+
+   SIGNOFF PASS sce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with the same figures as runs ``sce_tile_reset`` and ``sce_tile_rebuild``:
+``--record`` left ``runs/signoff.csv`` unchanged. The scan shift simulation
+(chains of 1,085, 1,085, 1,085 and 1,084 flops), the four-state reset check
+and the Vt mix (RVT 82.3%, SLVT 3.8%, 17.74 uW at TT) pass on the routed
+netlist. The tile's hand-off files were built with ``make`` under
+``build/handoff/sce_tile``; its timing reports read +10.1 ps of setup at SS
+in function mode.
+
+Clock gates against the free registers
+======================================
+
+The cause found in run ``sce_top_route_4`` was that the registers behind
+the top's 143 clock gates reach their clock well ahead of the ungated
+registers once the wires are routed. ``flow/sce_top/clock_gates.tcl`` now
+pads each gate whose registers lead the ungated registers' mean by more than
+10 ps at SS with the tree's LVT buffer (``TOP_GATE_TOLERANCE``,
+``TOP_GATE_PAD_DELAY``), in rounds until none is off by more than that:
+after the tree on the placement estimate, and again after global route
+(``flow/sce_top/grt_balance.tcl``, the stage's POST_GLOBAL_ROUTE_TCL) on
+global-route parasitics, each round's buffers routed incrementally. On
+global route the same hook pads the tile and SRAM branches that arrive early
+against their targets, since the register mean moves.
+
+From the stage logs (mean lead of the gates' registers over the free
+registers' mean, in ps; negative where the gates come later)::
+
+   stage                   corner  free mean  gates' lead, range       mean   pads
+   tree, placement est.    ss      791.8      -1.2 to 76.8 -> -9.9 to 8.5    17.6 -> 2.6    129
+                           ff      502.8      18.5 to 52.2 -> 0.3 to 26.5    30.1 -> 20.9
+   global route            ss      986.2      79.5 to 146.4 -> -9.9 to 8.2   138.6 -> -1.3  +1,253 - 54
+                           ff      660.6      90.2 to 144.2 -> 31.9 to 59.2  137.1 -> 51.3
+
+So on global route the ungated tree came out 194 ps slower at SS than the
+placement estimate that the tree builder and the repair after it worked
+on, and the gated branches did not follow. 1,328 pads in all balance the
+gates at SS. At FF the gates still lead by 51 ps on average: the ungated
+tree's extra delay is mostly wire, which is the same at both corners,
+while the pads, like every buffer, are faster at FF. Hold repair has to
+cover that lead.
+
+On global route the tile and SRAM branches then arrived 34 to 163 ps early
+against their targets; 179 pads on the tile and list macro branches and 127
+on the membrane macro branches brought them to -8 to +18 ps (tiles and list
+macros) and -6 to +11 ps (membrane macros).
+
+Timed in a session of its own (3 threads) that routed the padded database
+globally from the start, setup read -92.8 ps and hold -134.6 ps (run
+``sce_top_grt_6``), against -198.9 ps and -137.0 ps before (run
+``sce_top_grt_5``), with no overflow. In that fresh global route the gates
+came out 31.8 ps later than the free registers at SS and 22.4 ps ahead at
+FF, so the global router's own choices move the tree by about 30 ps. The
+worst hold paths are scan shift paths into encoder chunk flops
+(``u_encoder/g_buffer[1].g_word[1].chunk[160]/SI``), as before.
+
+Detailed route
+==============
+
+``make top-route`` at 12 threads: detailed route took 92 minutes to no
+violation (15,968 after the first iteration), 1,097,765 um of wire and
+535,941 vias, at a peak of 19.1 GB.
+
+A restart that cost a rerun
+===========================
+
+``make top-final`` right after the route started the top's synthesis again.
+``make tile-views`` had just touched the tile views, as it does when it
+keeps them, and the stamped run dated the top's kept results 30 s back,
+before the views, so ORFS took them as stale. The run was stopped in
+placement, before it reached any result after ``3_2_place_iop``; the
+results of placement, the tree, global route and route were untouched, and
+synthesis and floorplan were written again from the same inputs. Kept
+results are now dated after the latest input (commit 240b553).
+
+ORFS also merges the GDS again on every run of its finish stage (the merge
+has a phony prerequisite), with that run's date in the GDS header, so the
+tile's GDS changed its content on every ``make tile-final`` and would have
+redone the top's final stages each time. The stamps now hash a GDS with its
+dates zeroed.
+
+Final report and ECO
+====================
+
+The flow's final report of the routed top (run ``sce_top_route_5``), on its
+extracted parasitics read for each corner, before and after the leakage
+recovery that it runs::
+
+   leakage recovery before: setup WNS -79.68, hold WNS -142.21, slew violations 192, capacitance violations 0
+   leakage recovery before: 50705 cells: RVT 32109 (63.3%) LVT 14310 (28.2%) SLVT 4286 (8.5%)
+   leakage recovery after: setup WNS -79.68, hold WNS -104.35, slew violations 192, capacitance violations 0
+   leakage recovery after: 50705 cells: RVT 45196 (89.1%) LVT 5173 (10.2%) SLVT 336 (0.7%)
+
+So the routed top gained 86 ps of setup over run ``sce_top_route_4``
+(-165.85 ps) and lost 14 ps of hold before recovery (-128.31 ps), as the
+gates' lead at FF foretold. The recovery's leakage figures there are of the
+whole top at SS and FF (3,523 to 3,130 uW at SS), with the tiles and SRAMs
+through their views.
+
+``make top-eco`` (12 threads, nothing large beside it) then repaired on
+that SPEF (run ``sce_top_eco_3``), by its own timing, which takes wire load
+models for the nets it makes (EST-0027), so estimates:
+
+=====================================  ==========================================
+Step                                   Result
+=====================================  ==========================================
+start                                  setup -56.7 ps, hold -104.4 ps, TNS -3,466.7 ps
+repair_design                          80 slew misses, 50 buffers, 12 resized
+setup, 5 ps margin                     124 endpoints to +5.2 ps, 67 resized
+hold, may spend the setup margin       4,813 endpoints, 5,357 hold buffers, 367 resized, +5.0 ps
+setup again, no margin                 281 endpoints to -1.3 ps on one (``m_axis_tdata[50]``), 565 resized
+nets to route again                    11,194
+=====================================  ==========================================
+
+The hold buffers are more than in run ``sce_top_eco_2`` (3,308), because
+the gated registers now lead the free ones at FF by about 51 ps, where
+before they led at both corners and the free-to-gated paths had more hold.
