@@ -131,3 +131,57 @@ nets to route again                    11,194
 The hold buffers are more than in run ``sce_top_eco_2`` (3,308), because
 the gated registers now lead the free ones at FF by about 51 ps, where
 before they led at both corners and the free-to-gated paths had more hold.
+
+The ECO's route stopped
+=======================
+
+The incremental detailed route of those 11,194 nets went from 12,082
+violations to 1,576 in its first optimization iteration, and then stopped
+in the second, 49 minutes after it began::
+
+   [ERROR DRT-1231] Pin u_encoder/g_buffer\[1\].g_word\[2\].chunk\[181\]$_DFF_P_/SE does not have access point
+   ECO failed: DRT-1231
+
+The pin's net was not one of those the ECO had touched: the flop had lost
+its access point beside the new cells, and the router needed one once it
+ripped the net up. No ECO database was written. ``flow/sce_top/eco.tcl`` now
+runs pin access before the route, strips the wires of every net on a pin
+that has no preferred access point so that the router plans it afresh, and
+should the route still stop on DRT-1231 it looks for such pins again and
+routes again, twice at most. The router's error names the pin only in the
+log, hence the second search.
+
+Checks on the routed top before the ECO
+=======================================
+
+``signoff run --only equiv,rtl`` on the routed top before its ECO (the
+``base`` variant's ``6_final``, through a copy of ``signoff/sce_top.toml``
+that names it, with its own ``--out``)::
+
+   PASS  equiv        6 of 6 items passed, 25 s
+   PASS  rtl          7 of 7 items passed, 110 s
+           note: not a full proof: 5 of 31390 compare points rest on 20000 random cycles (u_encoder.byte_prefix[11], u_encoder.byte_prefix[35], u_encoder.byte_prefix[59] and 2 more)
+
+So the tile scan chains joined in the RTL and the encoder's flat vectors
+hold on a routed netlist: the 64 tied tile scan inputs and the 99 registers
+without a partner of the first routed top are gone. Both compare with
+``scan_en`` at 0 only, and the ECO adds only buffers and resizes cells.
+Five compare points of ``rtl`` rest on random simulation rather than a
+proof, as the tool notes.
+
+Vt mix and leakage of the routed top
+====================================
+
+``scripts/vt_mix.tcl`` on the routed top before (``6_1_fill``) and after
+(``6_final``) the final report's leakage recovery, with the tile's TT view
+(run ``sce_top_route_5``, before the ECO)::
+
+   before: RVT 63.3%, LVT 28.2%, SLVT 8.5% of 50,705 cells; 82.99 uW at TT in the top's own cells
+   after:  RVT 89.1%, LVT 10.2%, SLVT 0.7%;                  28.63 uW at TT in the top's own cells
+   SRAMs, from their typical views:                           2,835.80 uW
+
+With 16 tiles at 72.48 uW before and 17.74 uW after their own recovery (run
+``sce_tile_rebuild_2``), the whole macro leaks about 4,079 uW at TT before
+recovery and 3,148 uW after, an estimate, since 90% of it is the SRAMs'
+typical-only figure. The ECO that follows adds hold buffers and resizes
+cells, so these figures change with it.

@@ -13,31 +13,35 @@ an L-shaped outline.
 ![Routed top](doc/images/sce_top_routed.png)
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (runs
-`sce_tile_reset` and `sce_tile_rebuild`, the latter rebuilt from an empty
-build folder at commit e400fcb with equal figures). The top was rebuilt and
-routed with no router violation at commit e400fcb (run `sce_top_route_4`);
-its final report reads setup -165.9 ps at SS and hold -120.4 ps at FF, because
-the clock gates' branches land 100 to 190 ps ahead of the free registers
-(run record "Top rebuilt from an empty build folder, routed and ECO"). The
-first complete ECO repaired timing by its own estimate but stopped after its
-route on a missing report folder (ODB-0269, fixed), so no ECO database
-exists and the top has not been signed off on this build. Every miss stands
-in `signoff/pending`. Figures name the run in `runs/` that made them, and
-figures that rest on the SRAMs' typical-only views are estimates.
+`sce_tile_reset`, `sce_tile_rebuild` and `sce_tile_rebuild_2`, the last
+rebuilt from an empty build folder at commit 41f43a6 with equal figures).
+The top was rebuilt from an empty build folder with its clock gates and macro
+branches balanced against the free registers after the tree and again on
+global-route parasitics (commits 2ff20a4 and 240b553, run `sce_top_route_5`).
+That took setup in the flow's final report of the routed top from -165.9 ps
+to -79.7 ps at SS; hold reads -104.4 ps at FF, since the gated registers
+still lead at FF by about 50 ps. The ECO repaired both by its own estimate
+(to -1.3 ps and +5.0 ps) but its route stopped on a pin without an access
+point (DRT-1231); it now strips such nets before routing and was running
+again when this was written, so no ECO database and no full `signoff` run of
+the top exists yet. On the routed top before its ECO, `signoff --only`
+passes `equiv` and `rtl`. Every miss stands in `signoff/pending`. Figures
+name the run in `runs/` that made them, and figures that rest on the SRAMs'
+typical-only views are estimates.
 
 ## Targets and results
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_reset`) | open: -165.9 ps routed, flow final report (`sce_top_route_4`) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_reset`) | open: -120.4 ps routed, flow final report (`sce_top_route_4`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -79.7 ps routed before the ECO, flow final report (`sce_top_route_5`) |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -104.4 ps routed before the ECO, flow final report (`sce_top_route_5`) |
 | Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open, with hold above |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
 | Flat timing across the hierarchy | clean | | open: rebuilt top after its tree, estimated wires, func only: setup -19.3 ps, hold -53.9 ps (`sce_tile_views`); the tile views agree with flat timing within 3.1 ps on every boundary pin |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | last routed top RVT 63.5%, SLVT 10.3% before recovery |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (`sce_tile_reset`) | recovery is a flow stage of the top now, not yet run |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | routed top before its ECO: own cells RVT 63.3% to 89.1%, SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
+| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (`sce_tile_reset`) | own cells 83.0 uW before, 28.6 uW after, routed before the ECO (`sce_top_route_5`); whole macro about 4,079 uW before and 3,148 uW after (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
@@ -51,22 +55,25 @@ Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
 and mutant bars at both levels (a saturation case and a check of the
 membrane macro's enable killed the last four survivors, see the bench
-record). Fixed in the RTL or flow but not yet confirmed on a routed top: the
-reset into the tiles (the tile registers it), the tile scan chains joined in
-the RTL (equivalence), the encoder's flop names (the RTL check), the M7 width
-at the grid's via stacks, the slew on the scan enable of the encoder's clock
-gates (repair after the tree) and leakage recovery at the top (a stage of the
-final report). Open at the top: setup and hold, clock slew where the router
-takes clock nets around the tiles (see the run record "Top clock tree against global route"), flat timing,
-port skew, the hand-off read-back and the release run. The next steps are
-the detailed routing of `sce_top_grt_5`, the timing ECO on its extracted
-parasitics (`make top-eco`) with nothing large beside it, then `make
-signoff-top`, `make flat-timing` and `make handoff`.
+record). Confirmed on the routed top before its ECO by `signoff --only`: the
+tile scan chains joined in the RTL (`equiv`) and the encoder's flop names
+(`rtl`). Fixed in the RTL or flow but not yet confirmed by a full run on a
+routed top: the reset into the tiles (the tile registers it), the M7 width at
+the grid's via stacks, the slew on the scan enable of the encoder's clock
+gates and leakage recovery at the top (it runs, see above). Open at the top:
+setup and hold (the ECO), clock and signal slew, flat timing, port skew, the
+hand-off of the top and its read-back, and the release run. The next steps
+are the ECO (`make top-eco`), then `make signoff-top`, `make flat-timing`,
+`make handoff` and `make handoff-readback`; and, to cut the ECO's 5,357 hold
+buffers, balancing the gates between SS and FF or building the ungated tree
+with a slower wire estimate so that its delay is less wire (run record "Clock
+gates balanced on global route, routed and ECO").
 
 `make signoff` has not yet been run end to end from a clean checkout, but
-this session's builds started from an empty build folder: the tile with
-`make tile-gds`, the top with `make top-cts` and `make top-route`, each stage
-kept or redone by the content of its inputs (`scripts/orfs_stamped.py`).
+the builds of the last two sessions started from an empty build folder: the
+tile with `make tile-final`, the top with `make top-cts`, `make top-route`
+and `make top-eco`, each stage kept or redone by the content of its inputs
+(`scripts/orfs_stamped.py`, which hashes a GDS without its dates).
 
 ## RTL freeze
 
