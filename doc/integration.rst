@@ -109,20 +109,26 @@ registers, so the chip's tree must reach ``clk`` early enough that this mean
 lines up with the chip's registers that talk to the macro. The chip should
 take the macro's insertion delay as that mean:
 
-======  ==========================  ==========================  ==================
-Corner  Mean register arrival       Earliest / latest register  Liberty clock tree
-        from the pin                from the pin                path, min / max
-======  ==========================  ==========================  ==================
-SS      708 ps                      578 / 884 ps                514 / 905 ps
-TT      548 ps                      443 / 711 ps                411 / 726 ps
-FF      460 ps                      368 / 617 ps                344 / 628 ps
-======  ==========================  ==========================  ==================
+======  ==========================  ==========================
+Corner  Mean register arrival       Earliest / latest register
+        from the pin                from the pin
+======  ==========================  ==========================
+SS      881 ps                      702 / 1,066 ps
+TT      680 ps                      541 / 824 ps
+FF      568 ps                      451 / 690 ps
+======  ==========================  ==========================
 
-The first two columns are timed from an ideal edge at ``clk`` (run
-``sce_top_handoff``). Sign-off, which drives ``clk`` with a BUFx4, reads
-719, 555 and 464 ps. The mean of each row's Liberty figures is within 30 ps
-of the mean arrival. Sign-off gives 306 ps of skew over the top's own
-registers at SS (run ``sce_top_signoff``).
+The figures are timed over the top's 7,126 registers from the ``clk`` port
+with the driving cell that the constraints put on it, on the routed top
+before its timing ECO (run ``sce_top_route_5``, the hand-off's timing report
+script in a folder of its own). The ECO adds no clock buffer, though it
+routes some clock nets again, so they should hold for the final database,
+but they have not been measured on it. The register tree now carries delay
+buffers in front of each clock gate (specification, Clock tree), and the
+mean at SS is 162 ps later than the 719 ps that sign-off read with the same
+driver on the earlier build (run ``sce_top_signoff``).
+The Liberty views of this build, whose clock tree path the chip's timer
+reads before its own tree is built, have not been written yet.
 
 Before the chip's tree is built, OpenSTA takes the Liberty's clock tree path
 off every arc of the macro (``macro clock tree delay`` in its reports), as if
@@ -171,8 +177,8 @@ the west edge.
 =====================  ======  =========================================  ==================
 Ports                  Chains  Flops in each                              Run
 =====================  ======  =========================================  ==================
-``scan_in[31:0]``      32      2,168 or 2,170 (two tile chains joined)    ``sce_top_grt_5``
-``scan_in[35:32]``     4       1,782, 1,782, 1,782 and 1,780 (top's own)  ``sce_top_grt_5``
+``scan_in[31:0]``      32      2,168 or 2,170 (two tile chains joined)    ``sce_top_route_5``
+``scan_in[35:32]``     4       1,782, 1,782, 1,782 and 1,780 (top's own)  ``sce_top_route_5``
 =====================  ======  =========================================  ==================
 
 Each tile has four chains of 1,085, 1,085, 1,085 and 1,084 flops (run

@@ -185,3 +185,37 @@ With 16 tiles at 72.48 uW before and 17.74 uW after their own recovery (run
 recovery and 3,148 uW after, an estimate, since 90% of it is the SRAMs'
 typical-only figure. The ECO that follows adds hold buffers and resizes
 cells, so these figures change with it.
+
+Timing of the routed top before the ECO, by corner
+==================================================
+
+The hand-off's timing report script (``flow/timing_report.tcl``) on the
+routed top before its ECO, one session a mode and corner, with the flow's
+SPEF, into a folder of its own (run ``sce_top_route_5``)::
+
+   mode   corner  setup WNS    hold WNS    hold failing   slew misses   register arrival mean (earliest, latest)
+   func   SS      -59.3 ps     -104.4 ps     708           192           881.2 (702.0, 1065.8) ps
+   func   TT      +111.7 ps    -102.2 ps   1,713           148           679.7 (540.8, 823.7) ps
+   func   FF      +203.7 ps    -101.4 ps   3,713           143           568.0 (450.6, 690.1) ps
+   shift  SS      +8684.1 ps   -104.4 ps     708           192
+   shift  FF      +9101.0 ps   -101.4 ps   3,715           143
+
+The worst hold path at SS shows what the gate pads leave: from
+``u_broadcast/fire_data[200]`` (clock at 755 ps) to the scan input of
+``u_encoder/g_buffer[1].g_word[1].chunk[172]`` (clock at 1,085 ps). That
+word's gate has ten pads in front of it and its registers' mean is balanced,
+but the tree behind the gate passes two of the split buffers that the tree
+stage put halfway along slow leaf nets (``clock_tree_split_buffer_28`` and
+``_87``, 75 ps a hop), so its registers spread by about 300 ps. Balancing
+a gate's mean does not shorten that spread; the gated subtrees need shorter
+wires of their own, which is the next fix to weigh at global route.
+
+Next
+====
+
+1. Let the ECO route finish (``make top-eco``), then ``make signoff-top``,
+   ``make flat-timing``, ``make handoff`` and ``make handoff-readback``.
+2. Build the gated subtrees with shorter nets (the split buffers now sit
+   halfway along 75 ps hops), and balance each gate between SS and FF
+   rather than at SS alone, so that the ECO needs fewer than its 5,357 hold
+   buffers; judge it at global route against this run.
