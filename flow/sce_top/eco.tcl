@@ -42,7 +42,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep a site free on each side. Abutted to an unchanged flop, one took the
+# access point of its scan enable pin, and the route stopped there twice (DRT-1231), even with the
+# pin's net stripped of its wires.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed [$inst getName]
+  }
+}
+set padded [get_cells -quiet $changed]
+set_placement_padding -instances $padded -left 1 -right 1
+utl::info FLW 964 "[llength $padded] of [llength $changed] new or resized cells legalized with a free site on each side."
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -76,54 +89,7 @@ global_route -end_incremental
 # markers only at the end: a missing folder lost a whole ECO route once (ODB-0269).
 file mkdir $::env(REPORTS_DIR)
 
-# Pins without an access point
-# An ECO route stopped after 75 minutes on a flop's pin that had lost its access point beside the
-# new cells (DRT-1231), on a net that was not touched. After pin access is analysed, every net on
-# such a pin loses its wires too, so that the router plans it afresh. Should the route still stop
-# on one, such pins are looked for again and the route runs again, twice at most.
-proc destroy_net_wires {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# Nets, not yet in done, on a pin without a preferred access point
-proc nets_without_access {done} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {![llength [$iterm getPrefAccessPoints]] && ![dict exists $done [$net getName]]} {
-        dict set found [$net getName] $net
-      }
-    }
-  }
-  return $found
-}
-pin_access
-set blocked [nets_without_access $touched]
-dict for {name net} $blocked {
-  destroy_net_wires $net
-}
-utl::info FLW 962 "ECO routes [dict size $blocked] more nets on pins without an access point."
-
-# The router's error names the pin only in the log, so a stopped route looks for such pins again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set more [nets_without_access [dict merge $touched $blocked]]
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![dict size $more]} {
-    error $message
-  }
-  utl::warn FLW 963 "ECO route stopped ($message); [dict size $more] more nets on pins without an access point are routed again."
-  dict for {name net} $more {
-    destroy_net_wires $net
-  }
-  set blocked [dict merge $blocked $more]
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
