@@ -144,12 +144,19 @@ in the second, 49 minutes after it began::
 
 The pin's net was not one of those the ECO had touched: the flop had lost
 its access point beside the new cells, and the router needed one once it
-ripped the net up. No ECO database was written. ``flow/sce_top/eco.tcl`` now
-runs pin access before the route, strips the wires of every net on a pin
-that has no preferred access point so that the router plans it afresh, and
-should the route still stop on DRT-1231 it looks for such pins again and
-routes again, twice at most. The router's error names the pin only in the
-log, hence the second search.
+ripped the net up. No ECO database was written.
+
+A second run (commit 3cb3ba4) ran pin access before the route and stripped
+the wires of every net on a pin without a preferred access point (12,440
+nets besides the 11,194 touched ones), with a search for such pins again
+should the route stop. The repair gave the same figures, and the route
+stopped at the same pin in the same iteration, 57 minutes into the run; the
+pin was not among those found, so the search did not foresee it and only
+doubled the nets to route. The search is taken out again. The ECO now
+legalizes its new and resized cells with a free site on each side
+(``set_placement_padding`` on those cells alone, unchanged cells locked),
+so that no new cell abuts an unchanged flop; a third run started with that
+(commit 92d698d).
 
 Checks on the routed top before the ECO
 =======================================

@@ -21,9 +21,9 @@ global-route parasitics (commits 2ff20a4 and 240b553, run `sce_top_route_5`).
 That took setup in the flow's final report of the routed top from -165.9 ps
 to -79.7 ps at SS; hold reads -104.4 ps at FF, since the gated registers
 still lead at FF by about 50 ps. The ECO repaired both by its own estimate
-(to -1.3 ps and +5.0 ps) but its route stopped on a pin without an access
-point (DRT-1231); it now strips such nets before routing and was running
-again when this was written, so no ECO database and no full `signoff` run of
+(to -1.3 ps and +5.0 ps) but its route stopped twice on one flop's pin
+without an access point (DRT-1231); it now keeps a free site beside each new
+cell and was running a third time when this was written, so no ECO database and no full `signoff` run of
 the top exists yet. On the routed top before its ECO, `signoff --only`
 passes `equiv` and `rtl`. Every miss stands in `signoff/pending`. Figures
 name the run in `runs/` that made them, and figures that rest on the SRAMs'
