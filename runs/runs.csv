@@ -46,3 +46,4 @@ sce_top_grt_6,top,5_1_grt,2ff20a4,-92.8,-12402.4,-134.6,0,,,clock gates and macr
 sce_top_route_5,top,6_final,240b553,-79.7,,-104.4,0,0,,clock gates padded after the tree and on global route; detailed route 92 minutes to 0 violations (19.1 GB); flow final report after leakage recovery (before: hold -142.2); 192 slew misses; own cells RVT 63.3 to 89.1% and SLVT 8.5 to 0.7%
 sce_top_eco_3,top,eco,240b553,-1.3,-1.3,5.0,,,,ECO by its own timing (wire load models on new nets): 50 slew buffers; 5357 hold buffers on 4813 endpoints; 565 resized after hold; 11194 nets routed again
 sce_tile_rebuild_2,tile,signoff,41f43a6,10.1,0,5.4,0,0,4116,tile rebuilt again from an empty build folder (make tile-final at 8 threads; 37 minutes to views); SIGNOFF PASS 27 checks; signoff.csv unchanged; own checks pass
+sce_top_eco_4,top,eco,92d698d,-1.3,-1.3,5.0,,,,ECO repair as sce_top_eco_3 (runs of 3cb3ba4 and 92d698d); routes stopped on DRT-1231 at SDFHx1 SE pins in the 2nd optimization iteration (57 and 61 minutes); pin-access search and a free site beside new cells did not prevent it; no database

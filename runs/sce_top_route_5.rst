@@ -226,3 +226,38 @@ Next
    halfway along 75 ps hops), and balance each gate between SS and FF
    rather than at SS alone, so that the ECO needs fewer than its 5,357 hold
    buffers; judge it at global route against this run.
+
+Third ECO run
+=============
+
+With its new and resized cells legalized with a free site on each side
+(5,813 of the 5,829; 16 whose names hold brackets were not matched by
+``get_cells``), the third run (commit 92d698d) repaired as before, routed
+11,194 nets from 12,004 violations to 1,354 in the first optimization
+iteration, and stopped in the second, 61 minutes into the run, on another
+flop's scan enable pin::
+
+   [ERROR DRT-1231] Pin u_output_list/m_axis_tdata\[33\]$_SDFFE_PN0P_/SE does not have access point
+
+So three ECO routes of this build stopped on DRT-1231, each at the scan
+enable pin of an ``SDFHx1`` flop, and the padding did not prevent it. No
+ECO database exists, and the top has no full ``signoff`` run on this build.
+The weight of the ECO is the cause to remove: 5,357 hold buffers and 11,194
+nets to route again. The next attempt should do the hold repair before
+detailed routing, on global-route parasitics after the clock is balanced
+(the GRT hook), and fix the gated subtrees' spread first (above), so that
+the post-route ECO is small; and it should find why the router loses the
+access points of ``SE`` pins (for example by routing the ECO'd placement
+afresh, 92 minutes, or by a scratch detailed route of a window around one
+such flop).
+
+DRC of the routed top before the ECO
+====================================
+
+``signoff run --only drc`` on the routed top before its ECO (its own
+``--out``, 2 jobs) had not ended when the session closed. Its window
+reports that existed then (498 of 658 windows) were read with ``grep``:
+none holds an M7.W.2 marker, where the first routed top had 2,635 along the
+M9 straps, which cross every window. This is a reading of the tool's
+intermediate files, not its verdict; the markers of other rules in them
+were not judged.

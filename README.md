@@ -19,13 +19,12 @@ The top was rebuilt from an empty build folder with its clock gates and macro
 branches balanced against the free registers after the tree and again on
 global-route parasitics (commits 2ff20a4 and 240b553, run `sce_top_route_5`).
 That took setup in the flow's final report of the routed top from -165.9 ps
-to -79.7 ps at SS; hold reads -104.4 ps at FF, since the gated registers
-still lead at FF by about 50 ps. The ECO repaired both by its own estimate
-(to -1.3 ps and +5.0 ps) but its route stopped twice on one flop's pin
-without an access point (DRT-1231); it now keeps a free site beside each new
-cell and was running a third time when this was written, so no ECO database and no full `signoff` run of
-the top exists yet. On the routed top before its ECO, `signoff --only`
-passes `equiv` and `rtl`. Every miss stands in `signoff/pending`. Figures
+to -79.7 ps at SS; hold reads -104.4 ps, at SS as at FF, from the spread
+inside gated subtrees and the gates' remaining lead of about 50 ps at FF. The ECO repaired both by its own estimate
+(to -1.3 ps and +5.0 ps), but its detailed route stopped three times on a
+scan flop's enable pin without an access point (DRT-1231), so no ECO database
+and no full `signoff` run of the top exists on this build. On the routed top
+before its ECO, `signoff --only` passes `equiv` and `rtl`. Every miss stands in `signoff/pending`. Figures
 name the run in `runs/` that made them, and figures that rest on the SRAMs'
 typical-only views are estimates.
 
@@ -63,7 +62,8 @@ the grid's via stacks, the slew on the scan enable of the encoder's clock
 gates and leakage recovery at the top (it runs, see above). Open at the top:
 setup and hold (the ECO), clock and signal slew, flat timing, port skew, the
 hand-off of the top and its read-back, and the release run. The next steps
-are the ECO (`make top-eco`), then `make signoff-top`, `make flat-timing`,
+are a smaller ECO, with the hold repair moved before detailed routing and the
+cause of the lost `SE` access points found, then `make signoff-top`, `make flat-timing`,
 `make handoff` and `make handoff-readback`; and, to cut the ECO's 5,357 hold
 buffers, balancing the gates between SS and FF or building the ungated tree
 with a slower wire estimate so that its delay is less wire (run record "Clock
