@@ -256,7 +256,7 @@ DRC of the routed top before the ECO
 
 ``signoff run --only drc`` on the routed top before its ECO (its own
 ``--out``, 2 jobs) had not ended when the session closed. Its window
-reports that existed then (498 of 658 windows) were read with ``grep``:
+reports that existed then (642 of 658 windows) were read with ``grep``:
 none holds an M7.W.2 marker, where the first routed top had 2,635 along the
 M9 straps, which cross every window. This is a reading of the tool's
 intermediate files, not its verdict; the markers of other rules in them
