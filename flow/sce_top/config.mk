@@ -121,7 +121,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_balance.tcl
 export TOP_CLOCK_PIN_SLEW = 70
 
 # Timing ECO on the routed database (make top-eco)
-export TOP_ECO_SETUP_MARGIN = 5
+# Margins (ps) over the repaired slack, for the rerouted nets; the first ECO ended at -1.3 ps setup
+# and +5.0 ps hold by its own estimate, and a full reroute has moved slack by up to 7 ps elsewhere.
+export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 10
+# Every signal net is routed again from its guide (see eco.tcl)
+export TOP_ECO_FULL_ROUTE = 1
 
 # Final report
 # The hook keeps the L's obstructions and then runs the leakage recovery of the tile, whose margin

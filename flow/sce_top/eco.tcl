@@ -29,7 +29,7 @@ global_route -start_incremental
 # repair may spend.
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
@@ -89,7 +89,51 @@ global_route -end_incremental
 # markers only at the end: a missing folder lost a whole ECO route once (ODB-0269).
 file mkdir $::env(REPORTS_DIR)
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# With TOP_ECO_FULL_ROUTE = 1, every signal net loses its wires and keeps its guides, so that the
+# detailed router starts afresh, as in the flow's route stage, with its pin access computed on the
+# repaired placement. Three incremental ECO routes of one build (11,194 nets) each stopped in the
+# second optimization iteration on DRT-1231 at an SDFHx1 scan enable pin whose net had not been
+# touched, once with those nets stripped and once with a free site beside every new cell.
+if {$::env(TOP_ECO_FULL_ROUTE)} {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact [list POWER GROUND] [$net getSigType]] >= 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact [list POWER GROUND] [$net getSigType]] < 0 &&
+        [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  utl::info FLW 965 "ECO routes all signal nets again: $stripped nets stripped of their wires,\
+    $unguided nets of two or more pins without a guide."
+  if {$unguided > 0} {
+    error "$unguided nets have no route guide for the full ECO route"
+  }
+}
+
+# The route stage's settings, as the flow's detailed_route.tcl passes them
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
+    REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend route_args $flag $::env($var)
+  }
+}
+utl::info FLW 966 "detailed_route $route_args"
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO route left nets unrouted"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
