@@ -188,3 +188,6 @@ $(READBACK)/sce_top_%.txt: $(READBACK)/sce_top_%_reference.txt $(TOP_HANDOFF)/sc
 		RB_REFERENCE=$< RB_OUT=$@.new \
 		openroad -no_splash -exit scripts/view_readback.tcl > $(HANDOFF_LOGS)/readback_sce_top_$*.log 2>&1
 	mv $@.new $@
+
+# The read-back references are kept for the record, not removed as make's intermediate files.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/sce_top_$(corner)_reference.txt)

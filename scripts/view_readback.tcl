@@ -67,6 +67,9 @@ read_liberty $::env(RB_LIB)
 read_verilog $::env(RB_WRAPPER)
 link_design view_readback
 create_clock -name clk -period $::env(RB_PERIOD) [get_ports clk]
+# Propagated, as a chip times the macro: with an ideal clock OpenSTA takes the view's clock tree
+# path (its insertion delay) off every clock-to-output and check arc.
+set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports $::env(RB_HELD)]
 set_load 0 [all_outputs]
 set timing [time_view_ports clk $::env(RB_HELD) [list $::env(RB_CLOCK_SLEW)] [list $::env(RB_DATA_SLEW)]]
@@ -109,7 +112,18 @@ dict for {key value} $reference {
     incr failed
     continue
   }
-  set difference [expr {[dict get $figures $key] - $value}]
+  # A port without such a check (rst_n has no hold check) reads -Inf on both sides; one infinite
+  # figure against a finite one stays a difference.
+  set figure [dict get $figures $key]
+  if {$figure == $value} {
+    set difference 0.0
+  } elseif {[string is double -strict $figure] && abs($figure) < 1e30 && abs($value) < 1e30} {
+    set difference [expr {$figure - $value}]
+  } else {
+    say "view_readback: $key reads $figure in the view and $value in the routed top"
+    incr failed
+    continue
+  }
   if {![info exists worst($kind)] || abs($difference) > abs([lindex $worst($kind) 0])} {
     set worst($kind) [list $difference [lindex $key 1]]
   }
