@@ -1,5 +1,3 @@
-# Not yet called by the flow: tried on the routed top before its ECO (run sce_top_route_5), where it
-# moved 23 sinks and left 14 over 40 um with no leaf of their root near; to be sourced by the ECO.
 # Clock leaf sinks far from their leaf buffer
 # The tree builder names each leaf net clknet_leaf_N_ROOT after the net ROOT whose tree it belongs
 # to, so every leaf of one root (a clock gate's output, or the free clock) carries the same clock.

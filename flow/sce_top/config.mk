@@ -124,7 +124,11 @@ export TOP_CLOCK_PIN_SLEW = 70
 # Margins (ps) over the repaired slack, for the rerouted nets; the first ECO ended at -1.3 ps setup
 # and +5.0 ps hold by its own estimate, and a full reroute has moved slack by up to 7 ps elsewhere.
 export TOP_ECO_SETUP_MARGIN = 10
-export TOP_ECO_HOLD_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 5
+# Clock sinks over TOP_ECO_CLOCK_FAR um from their leaf buffer move to a leaf of the same root within
+# TOP_ECO_CLOCK_NEAR um (clock_leaves.tcl).
+export TOP_ECO_CLOCK_FAR = 40
+export TOP_ECO_CLOCK_NEAR = 20
 # Every signal net is routed again from its guide (see eco.tcl)
 export TOP_ECO_FULL_ROUTE = 1
 

@@ -22,8 +22,16 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The flow's stages each bar their cells, and a session opened on a database does not. Without
+# this the first full ECO put HB1xp67 delay cells on long wires (274 ps each at SS).
+set_dont_use $::env(DONT_USE_CELLS)
+
 remove_fillers
 global_route -start_incremental
+
+# Clock sinks far from their leaf buffer
+source [file join [file dirname [info script]] clock_leaves.tcl]
+utl::info FLW 967 "[::clock_leaves::reattach $::env(TOP_ECO_CLOCK_FAR) $::env(TOP_ECO_CLOCK_NEAR) 32] clock sinks moved to a nearer leaf of their root."
 
 # Slew and capacitance first, then setup with a small margin for the rerouted nets, which hold
 # repair may spend.
