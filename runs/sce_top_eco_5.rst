@@ -1,0 +1,104 @@
+=========================================
+Top ECO with every signal net rerouted
+=========================================
+
+The routed top of run ``sce_top_route_5`` (commit 240b553, after leakage
+recovery) is the starting point. Its incremental ECO route had stopped three
+times on DRT-1231, so the ECO now routes every signal net again from the
+guides that the database keeps, as the flow's route stage does, after the
+repair (``TOP_ECO_FULL_ROUTE``, ``flow/sce_top/eco.tcl``).
+
+Sign-off reading before the ECO
+===============================
+
+``signoff run --only clocks,electrical,slack`` on the routed top before the
+ECO (a scratch configuration that names ``base/6_final`` in place of the ECO
+database, one job) gave::
+
+   FAIL  electrical   13 of 19 items passed, 569 s
+           fail slew/func/SS: 192 pins over; worst scan_out[21] 0.4643 ns (at most 0.15), scan_out[22] 0.4567 ns (at most 0.15)
+   FAIL  slack        29 of 36 items passed, 569 s
+           fail setup/func/SS: -0.059265 ns (at least 0), m_axis_tready to u_output_list/m_axis_tdata[3]$_SDFFE_PN0P_/D; 114 of 23955 endpoints miss, by 3.744 ns in all
+           fail hold/func/FF: -0.10142 ns (at least 0), u_broadcast/fire_data[200]$_DFF_P_/QN to u_encoder/g_buffer[1].g_word[1].chunk[172]$_DFF_P_/SI; 3714 of 23954 endpoints miss, by 78.24 ns in all
+   FAIL  clocks       5 of 10 items passed, 896 s
+           fail port_skew/func/SS/clk: 0.10198 ns (at most 0.04715), u_sequencer/step_error$_SDFFE_PN0P_/CLK at 0.7793, mean 0.8812; 2 of 227 port registers over
+           fail slew/func/TT: 243.28 ps (at most 60), u_encoder/g_buffer[1].g_word[1].chunk[160]$_DFF_P_/CLK; 4 of 7126 pins over
+           fail port_skew/func/FF/clk: 0.062094 ns (at most 0.04715), u_sequencer/step_error$_SDFFE_PN0P_/CLK at 0.506, mean 0.5681; 129 of 227 port registers over
+
+Clock slew
+----------
+
+The four clock pins over 60 ps at TT hang on leaf nets of the encoder's gated
+clocks. ``clknet_leaf_5`` of ``g_buffer[1].g_word[1].chunk_clk`` has six
+sinks beside its BUFx12f and one, ``chunk[160]``, 92 um away, next to
+another leaf of the same gate. ``flow/sce_top/clock_leaves.tcl`` moves such
+a sink to the nearest leaf buffer of the same root net. On the routed top it
+moved 23 sinks over 40 um from their buffer to one within 20 um, and left 14
+with no such leaf. It runs in the ECO from commit 4751385 on.
+
+Port registers
+--------------
+
+Clock arrival against the register mean for the registers that a path search
+finds on port paths (228, where sign-off counts 227), timed in a flow session
+of the routed top with sign-off's SS parasitics (ps). The flow's fast corner
+puts the mean at 545 ps where sign-off reads 568 ps, so the FF column is
+offset by about that difference:
+
+==============================================  =====  ============  ============
+Port registers                                  Count  SS            FF
+==============================================  =====  ============  ============
+``u_receiver`` beats, flags, ``s_axis_tready``  151    +31 to +44    +41 to +53
+``u_output_list`` stream registers              71     +18 to +22    +41 to +43
+``u_sequencer`` busy, done, strobe              3      -15 to +35    +8 to +53
+``u_sequencer`` error, overflow                 2      -102, -99     -58, -56
+``u_reset_sync`` first stage                    1      -14           +11
+all 7,126 registers                                    -179 to +185  -112 to +118
+==============================================  =====  ============  ============
+
+So the stream registers sit late in a spread of 364 ps at SS, and the
+gated registers' pads, which are faster at FF than the wire they balance,
+move the mean away from them at FF. The two sequencer flags are the early
+outliers at every corner, but their output paths have only 56 ps of setup
+margin at SS, so delaying their clock alone would fail the output budget.
+This is a property of the tree and is not repaired by the ECO. The gates
+need balancing at both corners (run ``sce_top_route_5``, Next) and the port
+registers a branch of their own near the mean.
+
+First full-reroute ECO
+======================
+
+Commit 5663e31 with the read-back fix of b36f758. The repair, by its own
+timing on the flow's SPEF with wire-load models on every new net:
+
+======================================  =================================
+Step                                    Result
+======================================  =================================
+repair_design                           80 slew violations, 50 buffers
+setup, 10 ps margin                     -56.7 ps to +8.0 ps, 75 resized
+hold, 10 ps margin                      5,878 endpoints, 6,686 buffers,
+                                        450 resized
+setup, no margin                        -16.6 ps on 9 endpoints,
+                                        674 resized
+legalized with a free site each side    7,194 of 7,239 cells
+======================================  =================================
+
+All 52,705 signal nets were stripped and routed from their guides in 91
+minutes (12 threads, 22.6 GB peak) to no violation, where the incremental
+routes had stopped on DRT-1231. The final report then read::
+
+   wns max -426.93
+   max slew ... place20066/A  150.00  781.76 -631.76 (VIOLATED)
+
+The worst path goes through ``u_encoder/wire37425``, an ``HB1xp67`` that
+repair_design put on a long wire (274.5 ps at SS). The ECO session opens the
+database with ORFS's ``open`` target, which applies none of the flow's
+``DONT_USE_CELLS``, so 6,174 HB delay cells entered the netlist as slew,
+hold and wire buffers, and a zero-wire estimate made them look fast enough.
+The ECO now calls ``set_dont_use`` first (commit 4751385), with the hold
+margin back at 5 ps. No sign-off run was made on this database.
+
+Second full-reroute ECO
+=======================
+
+Running at commit 4751385.
