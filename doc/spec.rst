@@ -398,6 +398,21 @@ ungated tree's extra delay is mostly wire, which does not scale between
 corners as the buffers do, so at FF the gated registers still lead by about
 20 to 50 ps, which hold repair covers.
 
+The same imbalance moves the register mean against the port registers. On
+the routed top the stream registers of ``u_receiver`` and ``u_output_list``
+sit 18 to 44 ps behind the mean at SS and 41 to 53 ps behind it at FF, where
+the specification allows 47 ps, and the two sequencer flags that drive
+``step_error`` and ``step_overflow`` sit about 100 ps ahead of it at SS (run
+``sce_top_eco_5``). The port registers therefore need a branch of their own
+that is balanced at both corners. The ``m_axis_tready`` paths show the cost:
+hold at FF wants about 140 ps of buffers on them, and setup at SS then
+misses by about 55 ps.
+
+The tree builder now and then hangs one sink on a leaf far from its cluster
+(92 um on one encoder leaf, 243 ps of clock slew at TT). The ECO moves every
+sink more than 40 um from its leaf buffer to a leaf of the same gate or tree
+within 20 um.
+
 Sizes and margins
 =================
 

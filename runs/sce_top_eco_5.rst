@@ -65,6 +65,24 @@ This is a property of the tree and is not repaired by the ECO. The gates
 need balancing at both corners (run ``sce_top_route_5``, Next) and the port
 registers a branch of their own near the mean.
 
+Flat timing before the ECO
+--------------------------
+
+``scripts/flat_timing.sh`` on the routed top before its ECO and the routed
+tile, with both levels' flow SPEF (``build/analysis`` folder, one job)::
+
+   mode   corner setup WNS   setup TNS failing  hold WNS    hold TNS failing unannotated untimed
+   func   SS         -46.9     -2613.5      82    -104.4    -25076.2     705           0      36  FAIL
+   shift  SS        8690.5         0.0       0    -104.4    -25076.2     705           0       0  FAIL
+   func   FF         218.2         0.0       0    -101.4    -81693.8    3784           0      36  FAIL
+   shift  FF        9094.4         0.0       0    -101.4    -81754.9    3791           0       0  FAIL
+
+Setup reads 12.4 ps better flat than through the tile views (-59.3 ps),
+hold the same, so the worst paths lie in the top's own logic. The 36
+untimed endpoints in function mode are all scan inputs (``SI``) of the top's
+flops, where function mode holds ``scan_en`` at 0. Why these 36 and not the
+others was not looked into.
+
 First full-reroute ECO
 ======================
 
