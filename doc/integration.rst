@@ -227,12 +227,17 @@ Timing views
 Each corner's Liberty view is written in a session of its own from the routed
 top and its extracted parasitics, with no input driver. Its setup and hold
 checks are timed again with the 5% OCV derates, which ``write_timing_model``
-leaves out, and agree with the routed top to 0.1 ps on the inputs compared in
-run ``sce_top_handoff``. The clock-to-output arcs carry no derate, so the chip
-must derate the macro's cell like any other (they then agree within 2.2 ps on
-setup). Each of them holds only the latest arrival, so hold at an output reads
-up to 43 ps too good at SS, 29 ps at TT and 22 ps at FF. Every check is for an
-ideal edge at the pin.
+leaves out, and each output carries an earliest and a latest clock-to-output
+arc, so that hold at an output is read from the earliest arrival. Every check
+is for an ideal edge at the pin. The clock-to-output arcs carry no derate, so
+the chip must derate the macro's cell like any other.
+
+``make handoff-readback`` reads the LEF and each Liberty view back into
+OpenROAD on their own, links the view in a wrapper and times every port at
+one clock and one data slew, and compares each figure with the routed top
+timed the same way. The chip must time the macro with a propagated clock.
+With an ideal clock, OpenSTA takes the view's clock tree path off every arc,
+and the read-back then differed by the insertion delay on every figure.
 
 ``rst_n`` has a setup check only, the one period that the macro's
 constraints give its route to the synchronizer.

@@ -119,4 +119,59 @@ margin back at 5 ps. No sign-off run was made on this database.
 Second full-reroute ECO
 =======================
 
-Running at commit 4751385.
+Commit 4751385, with the flow's cells barred and 23 clock sinks moved to a
+nearer leaf (14 left over 40 um with no leaf of their root within 20 um).
+The repair by its own timing:
+
+======================================  =================================
+Step                                    Result
+======================================  =================================
+repair_design                           80 slew violations, 50 buffers
+setup, 10 ps margin                     -56.7 ps to +8.3 ps, 110 resized
+hold, 5 ps margin                       10,988 buffers
+setup, no margin                        -53.1 ps on 69 endpoints,
+                                        394 resized
+legalized with a free site each side    11,375 of 11,435 cells
+======================================  =================================
+
+With the HB cells barred, hold repair used BUFx2 and took 10,988 buffers,
+and setup repair could no longer recover the ``m_axis_tready`` paths. All
+50,834 signal nets were routed again in 1 h 59 min (12 threads, 23.4 GB
+peak) to no violation, after 21 stubborn-tile iterations for the last one.
+The final report (leakage recovery changed 351 cells and no figure)::
+
+   leakage recovery after: setup WNS -169.75, hold WNS -21.04, slew violations 199, capacitance violations 0
+   leakage recovery after: 61760 cells: RVT 56213 (91.0%) LVT 4841 (7.8%) SLVT 706 (1.1%)
+
+The worst setup path, ``s_axis_tdata[9]`` to ``u_receiver/spare_beat[9]``,
+passes 12 BUFx2 hold buffers, seven from the flow before the ECO and five
+from the ECO, of 30 to 47 ps each at SS with their routed wires. The receiver's registers sit about 50 ps behind the register mean at
+FF, and the input's minimum delay counts from that mean, so hold at FF wants
+at least that much on the path, which the repair met with buffers that cost
+474 ps at SS. So the ECO cannot close the stream
+inputs and outputs while their registers are clocked late at FF. The worst slew
+misses are still the ``scan_out`` ports (460 ps).
+
+=================================  ==============  ==============
+Figure (flow final report)         Before the ECO  After the ECO
+=================================  ==============  ==============
+setup WNS at SS                    -79.7 ps        -169.8 ps
+hold WNS                           -104.4 ps       -21.0 ps
+slew misses                        192             199
+own cells, RVT / SLVT              89.1% / 0.7%    91.0% / 1.1%
+own cells' leakage at TT           28.6 uW         33.6 uW
+=================================  ==============  ==============
+
+Next
+====
+
+1. Give the port registers (``u_receiver``, ``u_output_list`` and the
+   sequencer's flags) a branch of the tree near the register mean at SS and
+   FF, so that the stream ports need no long hold chains. This closes the
+   port register skew as well.
+2. Balance the clock gates at FF as well as SS (run ``sce_top_route_5``,
+   Next), which moves the mean at FF.
+3. Repair hold on new nets with estimated wires (for example placement
+   estimates for the nets that the repair creates), so that the hold
+   buffers are not sized as if they had no wire.
+4. Buffer the ``scan_out`` ports in the flow.

@@ -15,32 +15,38 @@ an L-shaped outline.
 **Status: not signed off.** The tile gives SIGNOFF PASS (runs
 `sce_tile_reset`, `sce_tile_rebuild` and `sce_tile_rebuild_2`, the last
 rebuilt from an empty build folder at commit 41f43a6 with equal figures).
-The top was rebuilt from an empty build folder with its clock gates and macro
-branches balanced against the free registers after the tree and again on
-global-route parasitics (commits 2ff20a4 and 240b553, run `sce_top_route_5`).
-That took setup in the flow's final report of the routed top from -165.9 ps
-to -79.7 ps at SS; hold reads -104.4 ps, at SS as at FF, from the spread
-inside gated subtrees and the gates' remaining lead of about 50 ps at FF. The ECO repaired both by its own estimate
-(to -1.3 ps and +5.0 ps), but its detailed route stopped three times on a
-scan flop's enable pin without an access point (DRT-1231), so no ECO database
-and no full `signoff` run of the top exists on this build. On the routed top
-before its ECO, `signoff --only` passes `equiv` and `rtl`. Every miss stands in `signoff/pending`. Figures
-name the run in `runs/` that made them, and figures that rest on the SRAMs'
-typical-only views are estimates.
+The top was rebuilt with its clock gates balanced after the tree and on
+global route (commits 2ff20a4 and 240b553, run `sce_top_route_5`), and its
+ECO now completes: since its incremental routes stopped on DRT-1231, it
+routes every signal net again from the kept guides after the repair
+(commit 4751385, run `sce_top_eco_5`, two hours of detailed route to no
+violation). The top still misses setup: the flow's final report of the ECO
+database reads -169.8 ps at SS and -21.0 ps of hold at FF, with 199 slew
+misses. The cause is the clock of the port registers. The stream registers
+of `u_receiver` and `u_output_list` sit 41 to 53 ps behind the register mean
+at FF (18 to 44 ps at SS), so hold from the input ports at FF needs a chain
+of buffers that setup at SS cannot carry (12 hold buffers on `s_axis_tdata[9]`).
+The same skew fails the specification's port register skew of 47 ps at FF.
+The next step is a branch of the tree for the port registers, balanced at SS
+and FF (run record `sce_top_eco_5`). Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them, and figures that rest on the
+SRAMs' typical-only views are estimates.
 
 ## Targets and results
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -79.7 ps routed before the ECO, flow final report (`sce_top_route_5`) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -104.4 ps routed before the ECO, flow final report (`sce_top_route_5`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -169.8 ps after the ECO, flow final report (`sce_top_eco_5`); -59.3 ps before it, `signoff --only slack` |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -21.0 ps after the ECO, flow final report (`sce_top_eco_5`); -104.4 ps before it, `signoff --only slack` |
 | Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open, with hold above |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Flat timing across the hierarchy | clean | | open: rebuilt top after its tree, estimated wires, func only: setup -19.3 ps, hold -53.9 ps (`sce_tile_views`); the tile views agree with flat timing within 3.1 ps on every boundary pin |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 102 ps at SS and 62 ps at FF (129 of 227 over at FF) before the ECO, `signoff --only clocks` (`sce_top_eco_5`) |
+| Clock slew at TT | 60 ps | met in `signoff` | open: 243 ps on 4 pins before the ECO, one sink 92 um from its leaf; the ECO moves 23 such sinks (`sce_top_eco_5`) |
+| Flat timing across the hierarchy | clean | | open: routed top before its ECO, func at SS setup -46.9 ps, hold -104.4 ps at SS and -101.4 ps at FF (`sce_top_eco_5`); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | routed top before its ECO: own cells RVT 63.3% to 89.1%, SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (`sce_tile_reset`) | own cells 83.0 uW before, 28.6 uW after, routed before the ECO (`sce_top_route_5`); whole macro about 4,079 uW before and 3,148 uW after (estimate: 90% is the SRAMs' typical figure) |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | own cells after the ECO: RVT 91.0%, SLVT 1.1% (`sce_top_eco_5`); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
+| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (`sce_tile_reset`) | own cells 83.0 uW before, 28.6 uW after, routed before the ECO (`sce_top_route_5`); 33.6 uW after the ECO's 10,988 hold buffers (`sce_top_eco_5`); whole macro about 3,153 uW (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
@@ -52,22 +58,18 @@ typical-only views are estimates.
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
-and mutant bars at both levels (a saturation case and a check of the
-membrane macro's enable killed the last four survivors, see the bench
-record). Confirmed on the routed top before its ECO by `signoff --only`: the
-tile scan chains joined in the RTL (`equiv`) and the encoder's flop names
-(`rtl`). Fixed in the RTL or flow but not yet confirmed by a full run on a
-routed top: the reset into the tiles (the tile registers it), the M7 width at
-the grid's via stacks, the slew on the scan enable of the encoder's clock
-gates and leakage recovery at the top (it runs, see above). Open at the top:
-setup and hold (the ECO), clock and signal slew, flat timing, port skew, the
-hand-off of the top and its read-back, and the release run. The next steps
-are a smaller ECO, with the hold repair moved before detailed routing and the
-cause of the lost `SE` access points found, then `make signoff-top`, `make flat-timing`,
-`make handoff` and `make handoff-readback`; and, to cut the ECO's 5,357 hold
-buffers, balancing the gates between SS and FF or building the ungated tree
-with a slower wire estimate so that its delay is less wire (run record "Clock
-gates balanced on global route, routed and ECO").
+and mutant bars at both levels. Confirmed on the routed top before its ECO
+by `signoff --only`: the tile scan chains joined in the RTL (`equiv`) and
+the encoder's flop names (`rtl`). The ECO stage now builds a routed database,
+and the hand-off views read back within 0.32 ps of the routed top on all
+916 port figures at SS, TT and FF (on the top before its ECO, run
+`sce_top_eco_5`). Open at the top: setup, hold, port register skew, clock
+and signal slew, flat timing, a full `signoff` run of the ECO database, and
+the release run. The order of work is in the run record `sce_top_eco_5`
+(Next): a branch for the port registers balanced at both corners, the
+clock gates balanced at FF as well as SS, and hold repair that estimates
+the wires of new nets, since the ECO sized its 10,988 hold buffers as if
+their nets had no wire.
 
 `make signoff` has not yet been run end to end from a clean checkout, but
 the builds of the last two sessions started from an empty build folder: the
