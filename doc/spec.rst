@@ -594,6 +594,12 @@ vectors                          partner and 1,645 that differed. Yosys kept the
                                  a few wide words and named their flops after those words,
                                  so the check paired them with the wrong elements. The
                                  logic is unchanged.
+Tile checks wait for a full      The top's gate-level simulation (run ``sce_top_eco_5``)
+reset (simulation only)          failed every seed from the first cycle on a tile's broadcast
+                                 bound assertion: the top's reset registers start random, so
+                                 the tile's ``rst_n`` pulsed low before the real reset and
+                                 armed its checks on random state. The checks now arm after
+                                 eight cycles of reset. The code is outside synthesis.
 ===============================  ===========================================================
 
 The sizes below are measured on the routed databases of that RTL (runs

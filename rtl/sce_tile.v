@@ -218,12 +218,15 @@ module sce_tile #(
     );
 
 `ifndef SYNTHESIS
-    // Simulation starts from random state, so checks wait for the first reset.
-    reg reset_seen = 1'b0;
+    // Simulation starts from random state, so checks wait for the first reset. In a netlist of the
+    // top the tile's rst_n comes through registers that start random as well and can pulse low before
+    // the real reset arrives, so a reset counts only after eight cycles low.
+    reg [3:0] reset_cycles = 4'd0;
+    wire      reset_seen = reset_cycles == 4'd8;
 
     always @(posedge clk)
-        if (!rst_n)
-            reset_seen <= 1'b1;
+        if (reset_cycles != 4'd8)
+            reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
 
     // Broadcast bound and marker spacing
     reg [7:0] sent [0:15];
