@@ -595,10 +595,11 @@ vectors                          partner and 1,645 that differed. Yosys kept the
                                  so the check paired them with the wrong elements. The
                                  logic is unchanged.
 Tile checks wait for a full      The top's gate-level simulation (run ``sce_top_eco_5``)
-reset (simulation only)          failed every seed from the first cycle on a tile's broadcast
-                                 bound assertion: the top's reset registers start random, so
-                                 the tile's ``rst_n`` pulsed low before the real reset and
-                                 armed its checks on random state. The checks now arm after
+reset (simulation only)          failed in its first cycle on a tile's broadcast bound
+                                 assertion for some seeds (seed 3 of the synthesized netlist,
+                                 seeds 1 and 2 of the routed one). The top's reset registers
+                                 start random, so the tile's ``rst_n`` pulsed low before the
+                                 real reset and armed its checks on random state. The checks now arm after
                                  eight cycles of reset. The code is outside synthesis.
 ===============================  ===========================================================
 
