@@ -162,6 +162,59 @@ own cells, RVT / SLVT              89.1% / 0.7%    91.0% / 1.1%
 own cells' leakage at TT           28.6 uW         33.6 uW
 =================================  ==============  ==============
 
+Sign-off of the ECO database
+============================
+
+``signoff run signoff/sce_top.toml -j 9 --record`` on the ECO database
+(commit 4751385; its DRC was still running when this record was written)::
+
+   OPEN  slack        29 of 36 items passed, 369 s
+           fail setup/func/SS: -0.17039 ns (at least 0), s_axis_tdata[9] to u_receiver/spare_beat[9]$_DFFE_PP_/D; 251 of 23955 endpoints miss, by 13.56 ns in all
+           fail hold/func/SS: -0.008548 ns (at least 0), u_receiver/spare_beat[71]$_DFFE_PP_/QN to u_spike_buffer/table_entry[45].bank1_start[7]$_DFF_P_/SI; 17 of 23954 endpoints miss
+           fail hold/func/FF: -0.021037 ns (at least 0), u_receiver/pack_keep[2]$_DFFE_PP_/QN to u_receiver/kept_count[6]$_SDFFE_PN0P_/SI; 100 of 23954 endpoints miss
+   OPEN  clocks       5 of 10 items passed, 599 s
+           fail port_skew/func/FF/clk: 0.060504 ns (at most 0.04715), u_receiver/spare_beat[36]$_DFFE_PP_/CLK at 0.6268, mean 0.5663; 79 of 227 port registers over
+           fail slew/func/TT: 64.251 ps (at most 60), u_encoder/g_buffer[0].g_word[3].chunk[183]$_DFF_P_/CLK; 2 of 7126 pins over
+   OPEN  electrical   7 of 19 items passed, 363 s
+           fail slew/func/SS: 199 pins over; worst scan_out[21] 0.4601 ns (at most 0.15), scan_out[22] 0.4553 ns (at most 0.15)
+           fail fanout/func/SS: 1 pins over; worst u_receiver/place18283/Y 33 (at most 32)
+   FAIL  gatesim      0 of 20 items passed, 361 s
+           fail synth/test=workload: fails from seed3: %Error: sce_tile.v:254: Assertion failed in sce_tb.dut.u_u_tile_13: sce_tile: event did not reach chain stage 15 in 16 cycles
+
+``equiv`` and ``rtl`` pass on this database, and their pending rows were
+stale (the run fails them for that). ``lock``, ``size``, ``design``,
+``bench``, ``structure``, ``placement``, ``crossings``, ``coverage``,
+``grid``, ``parasitics``, ``corners``, ``power``, ``macros``,
+``exceptions``, ``constrained``, ``sdc``, ``mutants``, ``ir``, ``lvs`` and
+``routing`` pass.
+
+The clock leaf moves took the clock slew at TT from 243.3 ps on four pins
+to 64.3 ps on two, and the port registers over the skew limit at FF from
+129 to 79. Hold is nearly met. Setup is the stream inputs' hold chains
+(above).
+
+The gate-level simulation failed in its first cycle for some seeds (seed 3
+of the synthesized netlist, seeds 1 and 2 of the routed one), on a tile's
+broadcast bound assertion, a check in the tile's RTL outside synthesis. The
+top's reset registers start random, so a tile's ``rst_n`` can pulse low
+before the real reset and arm the tile's checks on random state. From
+commit 563e405 the checks arm after eight cycles of reset. With that RTL,
+``signoff --only gatesim`` on the same databases passes 20 of 20, and
+``--only bench`` passes at the top (13 of 13) and, with ``gatesim``, at the
+tile (20 of 20). The netlists are unchanged, but every level's synthesis
+stage hashes the RTL, so the next build redoes both levels.
+
+The project's own checks on the ECO netlist pass: the scan shift
+simulation (128 bits through each of the 36 chains), the four-state reset
+check and the Vt mix (RVT 91.0%, SLVT 1.1%). Flat timing with both levels'
+flow SPEF (``make flat-timing``'s script, one job)::
+
+   mode   corner setup WNS   setup TNS failing  hold WNS    hold TNS failing unannotated untimed
+   func   SS        -160.4    -11387.6     251      -8.5       -65.1      17           0      36  FAIL
+   shift  SS        8684.4         0.0       0      -8.5       -65.1      17           0       0  FAIL
+   func   FF         194.2         0.0       0     -21.0      -495.3     128           0      36  FAIL
+   shift  FF        9090.4         0.0       0     -21.0      -495.3     128           0       0  FAIL
+
 Next
 ====
 

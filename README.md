@@ -20,9 +20,11 @@ global route (commits 2ff20a4 and 240b553, run `sce_top_route_5`), and its
 ECO now completes: since its incremental routes stopped on DRT-1231, it
 routes every signal net again from the kept guides after the repair
 (commit 4751385, run `sce_top_eco_5`, two hours of detailed route to no
-violation). The top still misses setup: the flow's final report of the ECO
-database reads -169.8 ps at SS and -21.0 ps of hold at FF, with 199 slew
-misses. The cause is the clock of the port registers. The stream registers
+violation). On it `signoff` passes 20 checks, among them `lvs`, `ir` and
+`routing`, and `equiv` and `rtl` fail only on their stale pending rows (its
+DRC was still running at this commit), and
+the scan shift, four-state reset and Vt mix checks pass. The top still
+misses setup: -170.4 ps at SS, hold -21.0 ps at FF, and 199 slew misses. The cause is the clock of the port registers. The stream registers
 of `u_receiver` and `u_output_list` sit 41 to 53 ps behind the register mean
 at FF (18 to 44 ps at SS), so hold from the input ports at FF needs a chain
 of buffers that setup at SS cannot carry (12 hold buffers on `s_axis_tdata[9]`).
@@ -36,13 +38,13 @@ SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -169.8 ps after the ECO, flow final report (`sce_top_eco_5`); -59.3 ps before it, `signoff --only slack` |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -21.0 ps after the ECO, flow final report (`sce_top_eco_5`); -104.4 ps before it, `signoff --only slack` |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open, with hold above |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -170.4 ps on 251 endpoints after the ECO, `signoff` (`sce_top_eco_5`); -59.3 ps before it |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -21.0 ps on 100 endpoints after the ECO, `signoff` (`sce_top_eco_5`); -104.4 ps before it |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -8.5 ps at SS on 17 endpoints, `signoff` (`sce_top_eco_5`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 102 ps at SS and 62 ps at FF (129 of 227 over at FF) before the ECO, `signoff --only clocks` (`sce_top_eco_5`) |
-| Clock slew at TT | 60 ps | met in `signoff` | open: 243 ps on 4 pins before the ECO, one sink 92 um from its leaf; the ECO moves 23 such sinks (`sce_top_eco_5`) |
-| Flat timing across the hierarchy | clean | | open: routed top before its ECO, func at SS setup -46.9 ps, hold -104.4 ps at SS and -101.4 ps at FF (`sce_top_eco_5`); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 90 ps at SS and 61 ps at FF (79 of 227 over at FF) after the ECO, `signoff` (`sce_top_eco_5`) |
+| Clock slew at TT | 60 ps | met in `signoff` | open: 64.3 ps on 2 pins after the ECO moved 23 sinks to nearer leaves, 243 ps on 4 before (`sce_top_eco_5`) |
+| Flat timing across the hierarchy | clean | | open: ECO database, setup -160.4 ps at SS, hold -8.5 ps at SS and -21.0 ps at FF (`sce_top_eco_5`); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | own cells after the ECO: RVT 91.0%, SLVT 1.1% (`sce_top_eco_5`); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
@@ -52,8 +54,8 @@ SRAMs' typical-only views are estimates.
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | last routed top 0.88% and 0.65% (estimate: SRAM power from the specification) |
 | DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | open: the grid now keeps M7 within M7.W.2, to be confirmed on the rebuilt GDS |
-| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782) |
-| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | last routed top passes |
+| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
+| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
