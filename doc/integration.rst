@@ -7,12 +7,12 @@ them, one for each convolution layer. Each copy takes its input stream from a
 spike router that stands in the macro's notch and sends its output stream
 across the die to the next layer's engine. Everything here describes one copy.
 
-Unless a row names another run, the figures come from the last routed top
-(run ``sce_top_route``), its sign-off run ``sce_top_signoff`` and the
-read-back of its hand-off views (run ``sce_top_handoff``). That top predates
-the tile's reset register and is not signed off (setup -39.1 ps at SS, hold
--89.8 ps at FF). The top is being rebuilt on the present tile, so its timing,
-clock and power figures will change.
+Unless a row names another run, the figures come from the top's ECO
+database (commit 4751385, run ``sce_top_eco_5``), its ``signoff`` run and the
+read-back of its hand-off views. That database is not signed off: it misses
+setup by 170.4 ps at SS on the stream inputs and hold by 21.0 ps at FF, and
+its port registers miss the skew limit at FF, so its timing and clock
+figures will change when the tree is reworked.
 
 Outline and notch
 =================
@@ -87,18 +87,18 @@ out of what the macro leaves in practice.
 Figure                              Value           Run
 ==================================  ==============  ==================
 static drop in the tile, VDD / VSS  0.71% / 0.64%   ``sce_tile_recovery``
-static drop in the top, VDD / VSS   0.88% / 0.65%   ``sce_top_signoff``
-left for the chip, VDD / VSS        1.41% / 1.71%
+static drop in the top, VDD / VSS   1.32% / 1.12%   ``sce_top_eco_5``
+left for the chip, VDD / VSS        0.97% / 1.24%
 workload power at TT                243 mW          ``sce_top_signoff``
-leakage at TT                       3.20 mW         ``sce_top_signoff``,
-                                                    ``sce_tile_recovery``
+leakage at TT                       3.15 mW         ``sce_top_eco_5``,
+                                                    ``sce_tile_rebuild_2``
 ==================================  ==============  ==================
 
 The top's drop and the power rest on 1.5 mW for each membrane macro and
 0.6 mW for each list macro, as the specification sets them, so they are
-estimates. The leakage is the top's own cells (81.3 uW, before the top's
-leakage recovery), 16 tiles of 17.5 uW and the SRAMs' 2,836 uW from their
-typical views.
+estimates. The leakage is the top's own cells (33.6 uW after leakage
+recovery), 16 tiles of 17.7 uW and the SRAMs' 2,836 uW from their typical
+views. The workload power was last measured on an earlier build of the top.
 
 Clock
 =====
@@ -113,22 +113,17 @@ take the macro's insertion delay as that mean:
 Corner  Mean register arrival       Earliest / latest register
         from the pin                from the pin
 ======  ==========================  ==========================
-SS      881 ps                      702 / 1,066 ps
-TT      680 ps                      541 / 824 ps
-FF      568 ps                      451 / 690 ps
+SS      880 ps                      710 / 1,053 ps
+TT      678 ps                      547 / 815 ps
+FF      566 ps                      456 / 683 ps
 ======  ==========================  ==========================
 
-The figures are timed over the top's 7,126 registers from the ``clk`` port
-with the driving cell that the constraints put on it, on the routed top
-before its timing ECO (run ``sce_top_route_5``, the hand-off's timing report
-script in a folder of its own). The ECO adds no clock buffer, though it
-routes some clock nets again, so they should hold for the final database,
-but they have not been measured on it. The register tree now carries delay
-buffers in front of each clock gate (specification, Clock tree), and the
-mean at SS is 162 ps later than the 719 ps that sign-off read with the same
-driver on the earlier build (run ``sce_top_signoff``).
-The Liberty views of this build, whose clock tree path the chip's timer
-reads before its own tree is built, have not been written yet.
+The figures are timed over the top's 7,126 registers from the ``clk`` port,
+with the driving cell that the constraints put on it and sign-off's
+parasitics, in the hand-off's timing reports of the ECO database. The
+register tree carries delay buffers in front of each clock gate
+(specification, Clock tree). The Liberty views' clock tree path gives the
+same insertion to the chip's timer.
 
 Before the chip's tree is built, OpenSTA takes the Liberty's clock tree path
 off every arc of the macro (``macro clock tree delay`` in its reports), as if
@@ -238,6 +233,10 @@ one clock and one data slew, and compares each figure with the routed top
 timed the same way. The chip must time the macro with a propagated clock.
 With an ideal clock, OpenSTA takes the view's clock tree path off every arc,
 and the read-back then differed by the insertion delay on every figure.
+On the ECO database all 916 figures of each corner agree within 0.40 ps
+(setup on ``m_axis_tready``), and the LEF reads back as a 699.030 x
+466.020 um block with 231 signal pins on M4 and M5, the supply pins on M9
+and two obstruction rectangles, the L, on every layer.
 
 ``rst_n`` has a setup check only, the one period that the macro's
 constraints give its route to the synchronizer.
