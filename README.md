@@ -63,9 +63,9 @@ time-step goal, the broadcast bound, channel widths, and the bench, coverage
 and mutant bars at both levels. Confirmed on the routed top before its ECO
 by `signoff --only`: the tile scan chains joined in the RTL (`equiv`) and
 the encoder's flop names (`rtl`). The ECO stage now builds a routed database,
-and the hand-off views read back within 0.32 ps of the routed top on all
-916 port figures at SS, TT and FF (on the top before its ECO, run
-`sce_top_eco_5`). Open at the top: setup, hold, port register skew, clock
+and `make handoff` builds both levels' views from it, which read back
+within 0.40 ps of the routed top on all 916 port figures at SS, TT and FF
+(run records `sce_top_eco_5` and `sce_top_handoff`). Open at the top: setup, hold, port register skew, clock
 and signal slew, flat timing, a full `signoff` run of the ECO database, and
 the release run. The order of work is in the run record `sce_top_eco_5`
 (Next): a branch for the port registers balanced at both corners, the
