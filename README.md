@@ -52,7 +52,7 @@ SRAMs' typical-only views are estimates.
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | last routed top 0.88% and 0.65% (estimate: SRAM power from the specification) |
+| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (`sce_top_eco_5`; estimate: SRAM power from the specification) |
 | DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | open: the grid now keeps M7 within M7.W.2, to be confirmed on the rebuilt GDS |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
@@ -60,14 +60,15 @@ SRAMs' typical-only views are estimates.
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
-and mutant bars at both levels. Confirmed on the routed top before its ECO
-by `signoff --only`: the tile scan chains joined in the RTL (`equiv`) and
-the encoder's flop names (`rtl`). The ECO stage now builds a routed database,
+and mutant bars at both levels. Confirmed on the top's ECO database by
+`signoff`: the tile scan chains joined in the RTL (`equiv`), the encoder's
+flop names (`rtl`), LVS, routing and static IR drop. The ECO stage now builds a routed database,
 and `make handoff` builds both levels' views from it, which read back
 within 0.40 ps of the routed top on all 916 port figures at SS, TT and FF
 (run records `sce_top_eco_5` and `sce_top_handoff`). Open at the top: setup, hold, port register skew, clock
-and signal slew, flat timing, a full `signoff` run of the ECO database, and
-the release run. The order of work is in the run record `sce_top_eco_5`
+and signal slew, flat timing, DRC, the gate-level simulation (its failure
+was in the tile's simulation checks, fixed at commit 563e405 and passing
+under `signoff --only gatesim`, not yet in a full run), and the release run. The order of work is in the run record `sce_top_eco_5`
 (Next): a branch for the port registers balanced at both corners, the
 clock gates balanced at FF as well as SS, and hold repair that estimates
 the wires of new nets, since the ECO sized its 10,988 hold buffers as if
