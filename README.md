@@ -21,8 +21,8 @@ ECO now completes: since its incremental routes stopped on DRT-1231, it
 routes every signal net again from the kept guides after the repair
 (commit 4751385, run `sce_top_eco_5`, two hours of detailed route to no
 violation). On it `signoff` passes 20 checks, among them `lvs`, `ir` and
-`routing`, and `equiv` and `rtl` fail only on their stale pending rows (its
-DRC was still running at this commit), and
+`routing`, and `equiv`, `rtl` and `drc` fail only on their stale pending
+rows (SIGNOFF FAIL with 21 passed), and
 the scan shift, four-state reset and Vt mix checks pass. The top still
 misses setup: -170.4 ps at SS, hold -21.0 ps at FF, and 199 slew misses. The cause is the clock of the port registers. The stream registers
 of `u_receiver` and `u_output_list` sit 41 to 53 ps behind the register mean
@@ -53,7 +53,7 @@ SRAMs' typical-only views are estimates.
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (`sce_top_eco_5`; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | open: the grid now keeps M7 within M7.W.2, to be confirmed on the rebuilt GDS |
+| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_eco_5`); M7.W.2 is gone; LVS passes |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
@@ -66,7 +66,7 @@ flop names (`rtl`), LVS, routing and static IR drop. The ECO stage now builds a 
 and `make handoff` builds both levels' views from it, which read back
 within 0.40 ps of the routed top on all 916 port figures at SS, TT and FF
 (run records `sce_top_eco_5` and `sce_top_handoff`). Open at the top: setup, hold, port register skew, clock
-and signal slew, flat timing, DRC, the gate-level simulation (its failure
+and signal slew, flat timing, the gate-level simulation (its failure
 was in the tile's simulation checks, fixed at commit 563e405 and passing
 under `signoff --only gatesim`, not yet in a full run), and the release run. The order of work is in the run record `sce_top_eco_5`
 (Next): a branch for the port registers balanced at both corners, the
