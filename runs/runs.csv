@@ -49,3 +49,4 @@ sce_tile_rebuild_2,tile,signoff,41f43a6,10.1,0,5.4,0,0,4116,tile rebuilt again f
 sce_top_eco_4,top,eco,92d698d,-1.3,-1.3,5.0,,,,ECO repair as sce_top_eco_3 (runs of 3cb3ba4 and 92d698d); routes stopped on DRT-1231 at SDFHx1 SE pins in the 2nd optimization iteration (57 and 61 minutes); pin-access search and a free site beside new cells did not prevent it; no database
 sce_top_eco_5_first,top,eco,5663e31,-426.9,-24506.2,,0,0,,full-reroute ECO: 6686 hold buffers and 50 slew buffers; 52705 nets routed from kept guides in 91 minutes to 0 violations; ORFS open session applied no dont-use list so 6174 HB delay cells entered (HB1xp67 wire buffers of 274 ps); flow final report
 sce_top_eco_5,top,eco,4751385,-169.8,-13425.5,-21.0,0,0,,full-reroute ECO with dont-use cells barred and 23 clock sinks moved to a nearer leaf; 10988 hold buffers; setup repair left -53.1 ps; 50834 nets routed in 119 minutes to 0 violations (23.4 GB); flow final report; 199 slew misses; own cells RVT 91.0% SLVT 1.1% 33.6 uW at TT
+sce_tile_signoff_3,tile,signoff,513a8ec,10.1,0,5.4,0,0,4116,signoff on the tile's database of sce_tile_rebuild_2 with the RTL of commit 563e405 (simulation checks arm after eight cycles of reset); SIGNOFF PASS 27 checks (12 cores; 13 minutes); signoff.csv unchanged

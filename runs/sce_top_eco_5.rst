@@ -189,7 +189,13 @@ rows were stale, so those rows were removed. The DRC ran on 658 of the die's
 markers of the first routed top are gone (220,953 markers lie in 17 rules
 that stock blocks break too). ``levels`` found no passing run of the tile
 on the same GDS and RTL, since the tile's RTL changed during the run
-(below); a tile run followed. ``lock``, ``size``, ``design``,
+(below). ``signoff run signoff/sce_tile.toml -j 12 --record`` then judged
+the tile's database and GDS with the new RTL::
+
+   SIGNOFF PASS sce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with the figures of its earlier runs, so ``runs/signoff.csv`` kept its rows.
+The next run of the top must show ``levels`` passing. ``lock``, ``size``, ``design``,
 ``bench``, ``structure``, ``placement``, ``crossings``, ``coverage``,
 ``grid``, ``parasitics``, ``corners``, ``power``, ``macros``,
 ``exceptions``, ``constrained``, ``sdc``, ``mutants``, ``ir``, ``lvs`` and
