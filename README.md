@@ -14,7 +14,8 @@ an L-shaped outline.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (runs
 `sce_tile_reset`, `sce_tile_rebuild` and `sce_tile_rebuild_2`, the last
-rebuilt from an empty build folder at commit 41f43a6 with equal figures).
+rebuilt from an empty build folder at commit 41f43a6 with equal figures,
+and judged again with the present RTL in run `sce_tile_signoff_3`).
 The top was rebuilt with its clock gates balanced after the tree and on
 global route (commits 2ff20a4 and 240b553, run `sce_top_route_5`), and its
 ECO now completes: since its incremental routes stopped on DRT-1231, it
