@@ -91,4 +91,67 @@ namespace eval ::clock_leaves {
     }
     return $moved
   }
+
+  # Gives sinks that are still more than far_um from their leaf buffer a leaf buffer of their own, a
+  # copy of that buffer beside them on the same input net, shared by far sinks of the leaf within
+  # near_um of it. The copy drives one or a few loads where its sibling drives up to a cluster, so
+  # the sink arrives a few ps earlier than before, and setup and hold repair run after this.
+  # Returns the number of leaf buffers added.
+  proc sibling {far_um near_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set far [expr {$far_um * $dbu}]
+    set near [expr {$near_um * $dbu}]
+    set added 0
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set input [[$leaf findITerm A] getNet]
+      if {$input eq "NULL"} {
+        continue
+      }
+      set driver_at [center $leaf]
+      set copies {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set sink_at [center [$iterm getInst]]
+        set now [distance $sink_at $driver_at]
+        if {$now <= $far} {
+          continue
+        }
+        set copy ""
+        foreach existing $copies {
+          lassign $existing copy_net copy_at
+          if {[distance $sink_at $copy_at] <= $near} {
+            set copy $copy_net
+            break
+          }
+        }
+        if {$copy eq ""} {
+          set name "[$leaf getName]_sibling_[llength $copies]"
+          set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+          $buffer setLocation [expr {int([lindex $sink_at 0])}] [expr {int([lindex $sink_at 1])}]
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $input
+          set copy [odb::dbNet_create $block "${name}_net"]
+          $copy setSigType CLOCK
+          [$buffer findITerm Y] connect $copy
+          lappend copies [list $copy $sink_at]
+          incr added
+        }
+        utl::info FLW 973 "Clock sink [[$iterm getInst] getName] ([format %.1f [expr {$now / double($dbu)}]] um from its leaf buffer on [$net getName]) moved to a leaf buffer of its own on [$input getName]."
+        $iterm disconnect
+        $iterm connect $copy
+      }
+    }
+    return $added
+  }
 }

@@ -129,6 +129,28 @@ export TOP_ECO_HOLD_MARGIN = 5
 # TOP_ECO_CLOCK_NEAR um (clock_leaves.tcl).
 export TOP_ECO_CLOCK_FAR = 40
 export TOP_ECO_CLOCK_NEAR = 20
+# Port register clocks (port_clock.tcl). Each branch names a group by its registers and gives the
+# goal for their mean clock arrival at SS and at FF, in ps from the register mean: the stream input
+# registers a little late at SS for setup and early at FF for hold, the output registers near the
+# mean at both. Chain buffers stand at most TOP_ECO_PORT_HOP um apart.
+export TOP_ECO_PORT_BRANCHES = receiver {u_receiver/head_beat* u_receiver/spare_beat* u_receiver/s_axis_tready*} 15 -5 \
+	output {u_output_list/m_axis_*} 10 5
+export TOP_ECO_PORT_HOP = 40
+# A branch moves every register below the group's common tree buffer, at most this many times the
+# group's own (the output registers' buffer clocks the whole output list, 463 registers for 70)
+export TOP_ECO_PORT_SHARE = 8
+# Port registers clocked from the leaf within 60 um whose arrival lies nearest the goal (register,
+# goal at SS and FF in ps from the register mean). The error and overflow flags sat about 100 ps
+# early at SS with 53 ps of setup margin on their output paths, so they stay early there; the strobe
+# sat 62 ps late at FF (run sce_top_route_5).
+export TOP_ECO_PORT_RECLOCK = u_sequencer/step_error* -30 0 u_sequencer/step_overflow* -30 0 \
+	u_sequencer/strobe* 15 -5
+# Output ports whose driver stands over TOP_ECO_REPEAT_UM um from the pin get repeaters
+export TOP_ECO_REPEAT_OUTPUTS = scan_out*
+export TOP_ECO_REPEATER = BUFx6f_ASAP7_75t_R
+export TOP_ECO_REPEAT_UM = 80
+# Input ports whose paths lose the flow's hold buffers before hold repair
+export TOP_ECO_PORT_INPUTS = s_axis_* m_axis_tready step_start
 # Every signal net is routed again from its guide (see eco.tcl)
 export TOP_ECO_FULL_ROUTE = 1
 

@@ -10,9 +10,12 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 # ASAP7 has one set of extraction rules, so the one SPEF is read for each corner. Read once without
 # a corner, the fast corner's hold came out a few ps off sign-off's.
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(TOP_ECO_SPEF)
+proc read_eco_spef {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(TOP_ECO_SPEF)
+  }
 }
+read_eco_spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -30,15 +33,63 @@ remove_fillers
 global_route -start_incremental
 
 # Clock sinks far from their leaf buffer
-source [file join [file dirname [info script]] clock_leaves.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_leaves.tcl]
+source [file join $flow_dir port_clock.tcl]
+set pins_before [::port_clock::net_pins]
 utl::info FLW 967 "[::clock_leaves::reattach $::env(TOP_ECO_CLOCK_FAR) $::env(TOP_ECO_CLOCK_NEAR) 32] clock sinks moved to a nearer leaf of their root."
+utl::info FLW 968 "[::clock_leaves::sibling $::env(TOP_ECO_CLOCK_FAR) $::env(TOP_ECO_CLOCK_NEAR)] leaf buffers added beside far clock sinks."
+
+# Port register clocks (port_clock.tcl): branches for the stream registers, another leaf for the
+# status flags and the strobe, and the flow's hold buffers on the input paths taken out.
+foreach {label patterns goal_ss goal_ff} $::env(TOP_ECO_PORT_BRANCHES) {
+  ::port_clock::branch $label $patterns $goal_ss $goal_ff $::env(TOP_ECO_PORT_HOP) $::env(TOP_ECO_PORT_SHARE)
+}
+utl::info FLW 969 "[::port_clock::reclock $::env(TOP_ECO_PORT_RECLOCK) 60] port registers clocked from another leaf."
+utl::info FLW 970 "[::port_clock::remove_input_hold_buffers $::env(TOP_ECO_PORT_INPUTS)] hold buffers removed from the input ports' paths."
+utl::info FLW 976 "[::port_clock::repeat_outputs $::env(TOP_ECO_REPEAT_OUTPUTS) $::env(TOP_ECO_REPEATER) $::env(TOP_ECO_REPEAT_UM)] repeaters on long output wires."
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Nets that the repair makes or changes get placement estimates, as in the flow's stages, and every
+# other net keeps its extracted parasitics: the estimate is made for all nets and the SPEF read
+# over it once more. Without the estimate the repair saw no wire on a new net (EST-0027), sized hold
+# buffers as if they drove none, and set slew buffers that left the routed wires as slow as before.
+# The estimate comes after the edits above, since with placement parasitics set the repair stops on
+# nets that a script changed (EST-0104). The nets whose pins those edits changed are then estimated
+# again, so that they lose their old wires' parasitics.
+set edited [::port_clock::changed_nets $pins_before]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_eco_spef
+utl::info FLW 975 "[::port_clock::estimate_nets $edited] nets changed by the edits above get placement estimates."
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Slew and capacitance first, then setup with a small margin for the rerouted nets, which hold
 # repair may spend.
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+# The setup repair removes no buffer: with placement estimates on, its first buffer removal stopped
+# in the incremental global route's merge of the two nets (GRT-0703), with the edited nets routed
+# globally again before it.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+# That setup repair sizes cells up and swaps them to faster Vt, which took hold from +5.0 to -36.2 ps
+# in one ECO, so hold is repaired once more without spending setup.
+repair_timing -hold -hold_margin 0 -verbose
+# Hold buffers and resized cells can leave a net over its slew or fanout limit (a fanout of 33 after
+# the last ECO), so the design rules are repaired once more.
+repair_design -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+if {[info exists ::env(TOP_ECO_TRIAL)] && $::env(TOP_ECO_TRIAL)} {
+  utl::info FLW 974 "Trial ECO: stopped after the repair, with no database written."
+  return
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
 set locked {}

@@ -77,7 +77,7 @@ build/sce_top/sce_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/sce_top/pictur
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sce_top/eco
 TOP_ECO_STAMP = $(TOP_WORK)/stamp_eco.md5
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
-	flow/sce_top/eco.tcl flow/sce_top/clock_leaves.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl \
+	flow/sce_top/eco.tcl flow/sce_top/clock_leaves.tcl flow/sce_top/port_clock.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl \
 	flow/leakage_recovery.tcl \
 	$(sort $(wildcard constraints/sce_top_*.sdc))
 .PHONY: top-eco top-eco-run
