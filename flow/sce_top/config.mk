@@ -129,16 +129,17 @@ export TOP_ECO_HOLD_MARGIN = 5
 # TOP_ECO_CLOCK_NEAR um (clock_leaves.tcl).
 export TOP_ECO_CLOCK_FAR = 40
 export TOP_ECO_CLOCK_NEAR = 20
-# Port register clocks (port_clock.tcl). Each branch names a group by its registers and gives the
-# goal for their mean clock arrival at SS and at FF, in ps from the register mean: the stream input
-# registers a little late at SS for setup and early at FF for hold, the output registers near the
-# mean at both. Chain buffers stand at most TOP_ECO_PORT_HOP um apart.
-export TOP_ECO_PORT_BRANCHES = receiver {u_receiver/head_beat* u_receiver/spare_beat* u_receiver/s_axis_tready*} 15 -5 \
-	output {u_output_list/m_axis_*} 10 5
+# Port register clocks (port_clock.tcl). Each branch names a group by its registers, how its chain
+# feeds them (head: their common tree buffer; leaves: new buffers beside their leaf buffers), the goal
+# for their mean clock arrival at SS and at FF in ps from the register mean, and for head the most
+# registers below the common buffer as a multiple of the group, for leaves the most leaves a new
+# buffer drives. The stream input registers go a little late at SS for setup and early at FF for
+# hold; the output list takes m_axis_tready, whose paths need the same, and drives the output stream
+# at the south edge.
+export TOP_ECO_PORT_BRANCHES = \
+	receiver head {u_receiver/head_beat* u_receiver/spare_beat* u_receiver/s_axis_tready*} 15 -5 8 \
+	output leaves {u_output_list/m_axis_*} 10 -15 8
 export TOP_ECO_PORT_HOP = 40
-# A branch moves every register below the group's common tree buffer, at most this many times the
-# group's own (the output registers' buffer clocks the whole output list, 463 registers for 70)
-export TOP_ECO_PORT_SHARE = 8
 # Port registers clocked from the leaf within 60 um whose arrival lies nearest the goal (register,
 # goal at SS and FF in ps from the register mean). The error and overflow flags sat about 100 ps
 # early at SS with 53 ps of setup margin on their output paths, so they stay early there; the strobe

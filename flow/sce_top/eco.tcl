@@ -40,30 +40,31 @@ set pins_before [::port_clock::net_pins]
 utl::info FLW 967 "[::clock_leaves::reattach $::env(TOP_ECO_CLOCK_FAR) $::env(TOP_ECO_CLOCK_NEAR) 32] clock sinks moved to a nearer leaf of their root."
 utl::info FLW 968 "[::clock_leaves::sibling $::env(TOP_ECO_CLOCK_FAR) $::env(TOP_ECO_CLOCK_NEAR)] leaf buffers added beside far clock sinks."
 
-# Port register clocks (port_clock.tcl): branches for the stream registers, another leaf for the
-# status flags and the strobe, and the flow's hold buffers on the input paths taken out.
-foreach {label patterns goal_ss goal_ff} $::env(TOP_ECO_PORT_BRANCHES) {
-  ::port_clock::branch $label $patterns $goal_ss $goal_ff $::env(TOP_ECO_PORT_HOP) $::env(TOP_ECO_PORT_SHARE)
+# Port register clocks and paths (port_clock.tcl): repeaters on the long scan outputs, branches for
+# the stream registers, another leaf for the status flags and the strobe, and the flow's hold buffers
+# on the input paths taken out. The repeaters come first, since insert_buffer is the resizer's and
+# must run before any placement estimate (below).
+utl::info FLW 976 "[::port_clock::repeat_outputs $::env(TOP_ECO_REPEAT_OUTPUTS) $::env(TOP_ECO_REPEATER) $::env(TOP_ECO_REPEAT_UM)] repeaters on long output wires."
+
+# Parasitics: nets that the ECO makes or changes get placement estimates, as in the flow's stages,
+# and every other net keeps its extracted parasitics. The estimate is made for all nets, the SPEF
+# read over it again, and the nets whose pins the edits changed estimated once more. Without this
+# the repair saw no wire on a new net (EST-0027), sized hold buffers as if they drove none, and set
+# slew buffers that left the routed wires as slow as before. It is redone after every edit, since
+# with placement parasitics set the resizer stops on nets that a script changed (EST-0104).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+proc eco_settle {} {
+  estimate_parasitics -placement
+  read_eco_spef
+  utl::info FLW 975 "[::port_clock::estimate_nets [::port_clock::changed_nets $::pins_before]] nets changed by the ECO's edits get placement estimates."
+}
+foreach {label mode patterns goal_ss goal_ff share} $::env(TOP_ECO_PORT_BRANCHES) {
+  ::port_clock::branch $label $mode $patterns $goal_ss $goal_ff $::env(TOP_ECO_PORT_HOP) $share eco_settle
 }
 utl::info FLW 969 "[::port_clock::reclock $::env(TOP_ECO_PORT_RECLOCK) 60] port registers clocked from another leaf."
 utl::info FLW 970 "[::port_clock::remove_input_hold_buffers $::env(TOP_ECO_PORT_INPUTS)] hold buffers removed from the input ports' paths."
-utl::info FLW 976 "[::port_clock::repeat_outputs $::env(TOP_ECO_REPEAT_OUTPUTS) $::env(TOP_ECO_REPEATER) $::env(TOP_ECO_REPEAT_UM)] repeaters on long output wires."
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Nets that the repair makes or changes get placement estimates, as in the flow's stages, and every
-# other net keeps its extracted parasitics: the estimate is made for all nets and the SPEF read
-# over it once more. Without the estimate the repair saw no wire on a new net (EST-0027), sized hold
-# buffers as if they drove none, and set slew buffers that left the routed wires as slow as before.
-# The estimate comes after the edits above, since with placement parasitics set the repair stops on
-# nets that a script changed (EST-0104). The nets whose pins those edits changed are then estimated
-# again, so that they lose their old wires' parasitics.
-set edited [::port_clock::changed_nets $pins_before]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_eco_spef
-utl::info FLW 975 "[::port_clock::estimate_nets $edited] nets changed by the edits above get placement estimates."
+eco_settle
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -75,9 +76,18 @@ repair_design -verbose
 # globally again before it.
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+# The setup repair after it leaves the hold buffers alone: in one ECO it sized them up and swapped
+# them to SLVT (eleven BUFx2 at 8.5 ps each on m_axis_tready) and took hold from +5.0 to -36.2 ps.
+set hold_buffers [lmap inst [$block getInsts] {expr {[regexp {(^|/)hold[0-9]+$} [$inst getName]] ? $inst : [continue]}}]
+foreach inst $hold_buffers {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-# That setup repair sizes cells up and swaps them to faster Vt, which took hold from +5.0 to -36.2 ps
-# in one ECO, so hold is repaired once more without spending setup.
+foreach inst $hold_buffers {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 977 "[llength $hold_buffers] hold buffers kept as they were through the last setup repair."
+# Hold once more, without spending setup
 repair_timing -hold -hold_margin 0 -verbose
 # Hold buffers and resized cells can leave a net over its slew or fanout limit (a fanout of 33 after
 # the last ECO), so the design rules are repaired once more.

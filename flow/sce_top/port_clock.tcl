@@ -211,6 +211,28 @@ namespace eval ::port_clock {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
+  # A point inside a hard macro (a tile or an SRAM) moves just past the macro's nearest edge, so
+  # that legalization leaves a chain buffer about where it was put.
+  proc outside_macros {x y} {
+    set dbu [[block] getDefUnits]
+    foreach inst [[block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set gap [expr {2 * $dbu}]
+      set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+  }
+
   # A chain of count buffers of master from the tap net towards (x, y); returns the last net.
   proc build_chain {name master tap from to count} {
     set net $tap
@@ -219,7 +241,7 @@ namespace eval ::port_clock {
     for {set index 0} {$index < $count} {incr index} {
       set fraction [expr {($index + 1.0) / $count}]
       set buffer [odb::dbInst_create [block] $master "${name}_$index"]
-      $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+      $buffer setLocation {*}[outside_macros [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
       set net [odb::dbNet_create [block] "${name}_net_$index"]
@@ -255,11 +277,23 @@ namespace eval ::port_clock {
     }
   }
 
-  # Feeds the nearest common tree buffer of the registers that match patterns from an earlier
-  # buffer through a chain, aiming the registers' mean at goal_ss and goal_ff (ps from the register
-  # mean). Chain buffers stand at most max_hop_um apart. The common buffer may clock at most
-  # max_share times as many registers as the group holds.
-  proc branch {label patterns goal_ss goal_ff max_hop_um max_share} {
+  # Moves the iterms onto net
+  proc reconnect {iterms net} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  # Feeds the clocks of the registers that match patterns from an earlier buffer of the ungated
+  # tree through a chain of the tree's own buffer, aiming the registers' mean at goal_ss and goal_ff
+  # (ps from the register mean). With mode head, the chain feeds the registers' nearest common tree
+  # buffer, which may clock at most max_share times as many registers as the group holds. With mode
+  # leaves, the chain ends in new buffers beside the group's leaf buffers, at most max_share leaves
+  # each, so that the wire between the common buffer and the leaves, which keeps its delay at FF, is
+  # left out. Chain buffers stand at most max_hop_um apart. The script settle gives the new nets their
+  # wires before each measurement: timed with none, a chain of 41 buffers read about 60 ps early.
+  proc branch {label mode patterns goal_ss goal_ff max_hop_um max_share settle} {
     variable dbu
     set dbu [[block] getDefUnits]
     measure_means
@@ -267,57 +301,116 @@ namespace eval ::port_clock {
     if {![llength $sinks]} {
       error "port_clock: no register matches $patterns"
     }
-    # Nearest common ancestor
-    set common ""
-    foreach sink $sinks {
-      set names [lmap inst [ancestors $sink] {$inst getName}]
-      if {$common eq ""} {
-        set common $names
-      } else {
-        set common [lmap name $common {expr {$name in $names ? $name : [continue]}}]
+    lassign [mean_offset $sinks] before_ss before_ff
+    lassign [buffer_delay] delay_ss delay_ff
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    if {$mode eq "head"} {
+      # Nearest common ancestor
+      set common ""
+      foreach sink $sinks {
+        set names [lmap inst [ancestors $sink] {$inst getName}]
+        if {$common eq ""} {
+          set common $names
+        } else {
+          set common [lmap name $common {expr {$name in $names ? $name : [continue]}}]
+        }
       }
-    }
-    if {![llength $common]} {
-      error "port_clock: the registers of $label share no tree buffer"
-    }
-    set head [[block] findInst [lindex $common 0]]
-    set head_input [$head findITerm A]
-    # Registers below that buffer: the branch moves them all, so it must not hold many besides the group
-    set below 0
-    set nets [list [[$head findITerm Y] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+      if {![llength $common]} {
+        error "port_clock: the registers of $label share no tree buffer"
+      }
+      set head [[block] findInst [lindex $common 0]]
+      set master [$head getMaster]
+      set head_input [$head findITerm A]
+      # Registers below that buffer: the branch moves them all
+      set below 0
+      set nets [list [[$head findITerm Y] getNet]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } else {
+            incr below
+          }
+        }
+      }
+      if {$below > $max_share * [llength $sinks]} {
+        utl::warn FLW 986 "Port branch $label: [$head getName] clocks $below registers, over $max_share times the [llength $sinks] of the group; no branch built."
+        return 0
+      }
+      lassign [iterm_offset $head_input] in_ss in_ff
+      set fixed_ss [expr {$before_ss - $in_ss}]
+      set fixed_ff [expr {$before_ff - $in_ff}]
+      set candidates [ancestors $head_input]
+      set old_nets [list [$head_input getNet]]
+      set ends [list $head_input]
+      set target [center $head]
+      set described [$head getName]
+    } else {
+      # The group's leaf buffers, in clusters of at most max_share by their height
+      set leaves {}
+      foreach sink $sinks {
+        set driver [[$sink getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          error "port_clock: [name_of_iterm $sink] hangs on no leaf buffer"
+        }
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+      }
+      set leaves [lsort -integer -index 1 [lmap {name inst} $leaves {list $inst [lindex [center $inst] 1]}]]
+      set count_leaves [llength $leaves]
+      set clusters [expr {int(ceil(double($count_leaves) / $max_share))}]
+      set per [expr {int(ceil(double($count_leaves) / $clusters))}]
+      set inputs [lmap leaf $leaves {[lindex $leaf 0] findITerm A}]
+      set in_ss 0.0
+      set in_ff 0.0
+      foreach input $inputs {
+        lassign [iterm_offset $input] s f
+        set in_ss [expr {$in_ss + $s / $count_leaves}]
+        set in_ff [expr {$in_ff + $f / $count_leaves}]
+      }
+      # A cluster buffer with its leaves takes about twice a lightly loaded buffer
+      set fixed_ss [expr {$before_ss - $in_ss + 2 * $delay_ss}]
+      set fixed_ff [expr {$before_ff - $in_ff + 2 * $delay_ff}]
+      set candidates [ancestors [lindex $inputs 0]]
+      set old_nets [lsort -unique [lmap input $inputs {$input getNet}]]
+      set ends {}
+      set xs 0
+      set ys 0
+      for {set index 0} {$index < $clusters} {incr index} {
+        set group [lrange $leaves [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]
+        if {![llength $group]} {
           continue
         }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        } else {
-          incr below
-        }
+        set cx [expr {int([tcl::mathop::+ {*}[lmap leaf $group {lindex [center [lindex $leaf 0]] 0}]] / double([llength $group]))}]
+        set cy [expr {int([tcl::mathop::+ {*}[lmap leaf $group {lindex [center [lindex $leaf 0]] 1}]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create [block] $master "${label}_port_clock_cluster_$index"]
+        $buffer setLocation {*}[outside_macros $cx $cy]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create [block] "${label}_port_clock_cluster_net_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        reconnect [lmap leaf $group {[lindex $leaf 0] findITerm A}] $net
+        lappend ends [$buffer findITerm A]
+        set xs [expr {$xs + $cx}]
+        set ys [expr {$ys + $cy}]
       }
+      set target [list [expr {$xs / [llength $ends]}] [expr {$ys / [llength $ends]}]]
+      set described "$count_leaves leaf buffers in [llength $ends] clusters"
     }
-    if {$below > $max_share * [llength $sinks]} {
-      utl::warn FLW 986 "Port branch $label: [$head getName] clocks $below registers, over $max_share times the [llength $sinks] of the group; no branch built."
-      return 0
-    }
-    lassign [mean_offset $sinks] before_ss before_ff
-    lassign [iterm_offset $head_input] in_ss in_ff
-    set fixed_ss [expr {$before_ss - $in_ss}]
-    set fixed_ff [expr {$before_ff - $in_ff}]
-    lassign [buffer_delay] delay_ss delay_ff
-    utl::info FLW 982 "Port branch $label: [llength $sinks] registers under [$head getName] at\
+    utl::info FLW 982 "Port branch $label: [llength $sinks] registers ($described) at\
       [format {%+.1f / %+.1f} $before_ss $before_ff] ps (SS / FF) from the register mean; one buffer takes\
       [format {%.1f / %.1f} $delay_ss $delay_ff] ps."
-    # Every earlier buffer of the ungated tree is a candidate tap
+    # Every earlier buffer of the ungated tree is a candidate tap (for mode leaves, the leaves' own
+    # driver too).
     set best ""
-    foreach tap [lrange [ancestors $head_input] 0 end] {
-      set tap_net [[$tap findITerm Y] getNet]
+    foreach tap $candidates {
       lassign [offset [$tap getName]/Y] tap_ss tap_ff
-      set length [expr {([::port_clock::distance [center $tap] [center $head]]) / double($dbu)}]
+      set length [expr {[distance [center $tap] $target] / double($dbu)}]
       set least [expr {max(1, int(ceil($length / $max_hop_um)))}]
       for {set count $least} {$count <= 48} {incr count} {
         set ss [expr {$tap_ss + $count * $delay_ss + $fixed_ss}]
@@ -331,46 +424,47 @@ namespace eval ::port_clock {
     lassign $best error tap count ss ff
     utl::info FLW 983 "Port branch $label: tap [$tap getName] with $count buffers, predicted\
       [format {%+.1f / %+.1f} $ss $ff] ps against a goal of [format {%+.1f / %+.1f} $goal_ss $goal_ff]."
-    set old [$head_input getNet]
-    set master [$head getMaster]
-    set tap_net [[$tap findITerm Y] getNet]
-    set end [build_chain "${label}_port_clock" $master $tap_net [center $tap] [center $head] $count]
-    $head_input disconnect
-    $head_input connect $end
-    prune $old
-    # One correction of the chain's length on the built branch
+    set end [build_chain "${label}_port_clock" $master [[$tap findITerm Y] getNet] [center $tap] $target $count]
+    reconnect $ends $end
+    foreach net $old_nets {
+      prune $net
+    }
+    # One correction of the chain's length, with the delay of one of its buffers as built
+    uplevel #0 $settle
     measure_means
     lassign [mean_offset $sinks] ss ff
+    lassign [offset [$tap getName]/Y] tap_ss tap_ff
+    lassign [offset "${label}_port_clock_[expr {$count - 1}]/Y"] end_ss end_ff
+    set hop_ss [expr {($end_ss - $tap_ss) / $count}]
+    set hop_ff [expr {($end_ff - $tap_ff) / $count}]
     set change 0
     set least_error [expr {max(abs($ss - $goal_ss), abs($ff - $goal_ff))}]
-    for {set step [expr {1 - $count}]} {$step <= 12} {incr step} {
-      set error [expr {max(abs($ss + $step * $delay_ss - $goal_ss), abs($ff + $step * $delay_ff - $goal_ff))}]
+    for {set step [expr {1 - $count}]} {$step <= 24} {incr step} {
+      set error [expr {max(abs($ss + $step * $hop_ss - $goal_ss), abs($ff + $step * $hop_ff - $goal_ff))}]
       if {$error < $least_error - 0.5} {
         set least_error $error
         set change $step
       }
     }
     if {$change > 0} {
-      set end [build_chain "${label}_port_clock_more" $master $end [center $head] [center $head] $change]
-      $head_input disconnect
-      $head_input connect $end
+      set end [build_chain "${label}_port_clock_more" $master $end $target $target $change]
+      reconnect $ends $end
     } elseif {$change < 0} {
       for {set index 0} {$index < -$change} {incr index} {
-        set last [[$head_input getNet] getFirstOutput]
-        set inst [$last getInst]
+        set dead [[lindex $ends 0] getNet]
+        set inst [[$dead getFirstOutput] getInst]
         set upstream [[$inst findITerm A] getNet]
-        set dead [$head_input getNet]
-        $head_input disconnect
-        $head_input connect $upstream
+        reconnect $ends $upstream
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $dead
       }
     }
     if {$change != 0} {
+      uplevel #0 $settle
       measure_means
       lassign [mean_offset $sinks] ss ff
     }
-    utl::info FLW 984 "Port branch $label: [expr {$count + $change}] buffers from [$tap getName];\
+    utl::info FLW 984 "Port branch $label: [expr {$count + $change}] buffers from [$tap getName], [format {%.1f / %.1f} $hop_ss $hop_ff] ps each;\
       registers at [format {%+.1f / %+.1f} $ss $ff] ps (SS / FF), before [format {%+.1f / %+.1f} $before_ss $before_ff]."
     return [expr {$count + $change}]
   }
