@@ -51,5 +51,5 @@ sce_top_eco_5_first,top,eco,5663e31,-426.9,-24506.2,,0,0,,full-reroute ECO: 6686
 sce_top_eco_5,top,eco,4751385,-169.8,-13425.5,-21.0,0,0,,full-reroute ECO with dont-use cells barred and 23 clock sinks moved to a nearer leaf; 10988 hold buffers; setup repair left -53.1 ps; 50834 nets routed in 119 minutes to 0 violations (23.4 GB); flow final report; 199 slew misses; own cells RVT 91.0% SLVT 1.1% 33.6 uW at TT
 sce_tile_signoff_3,tile,signoff,513a8ec,10.1,0,5.4,0,0,4116,signoff on the tile's database of sce_tile_rebuild_2 with the RTL of commit 563e405 (simulation checks arm after eight cycles of reset); SIGNOFF PASS 27 checks (12 cores; 13 minutes); signoff.csv unchanged
 sce_top_eco_6_trial1,top,eco,9e0c2f3,0.3,,-24.9,,,,ECO repair by its own timing (no route kept): receiver and output list chains timed without wires; output registers about 60 ps later than measured; last setup repair swapped hold buffers to SLVT; route stopped after 70 minutes
-sce_top_eco_6_trial2,top,eco,8702ef7,-94.4,,0.3,,,,trial (TOP_ECO_TRIAL=1): branches timed with wires; output list by mode head at +31.8/+38.6 ps SS/FF; m_axis_tready paths miss setup with the hold buffers they need
+sce_top_eco_6_trial2,top,eco,9e0c2f3,-94.4,,0.3,,,,trial (TOP_ECO_TRIAL=1) of uncommitted edits that went into 8702ef7 without mode leaves: branches timed with wires; output list by mode head at +31.8/+38.6 ps SS/FF; m_axis_tready paths miss setup with the hold buffers they need
 sce_top_eco_6,top,eco,8702ef7,-5.1,0,0.3,,,,ECO repair by its own timing: receiver +22.4/+3.5 ps and output port registers +34.2/+21.1 ps from the register mean at SS/FF; flags -23.6/+15.2; 384 flow hold buffers removed and 1692 added; 46 scan output repeaters; 16 slew nets left; route started (no sign-off yet)

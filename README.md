@@ -30,8 +30,13 @@ of `u_receiver` and `u_output_list` sit 41 to 53 ps behind the register mean
 at FF (18 to 44 ps at SS), so hold from the input ports at FF needs a chain
 of buffers that setup at SS cannot carry (12 hold buffers on `s_axis_tdata[9]`).
 The same skew fails the specification's port register skew of 47 ps at FF.
-The next step is a branch of the tree for the port registers, balanced at SS
-and FF (run record `sce_top_eco_5`). Every miss stands in `signoff/pending`.
+The ECO now re-clocks the port registers before its repair (commit 8702ef7,
+run record `sce_top_eco_6`): by its own timing the receiver sits at +22.4 /
++3.5 ps and the output port registers at +34.2 / +21.1 ps from the mean at
+SS / FF, the repair needs 1,692 hold buffers instead of 10,988, and it leaves
+setup -5.1 ps on one endpoint and 16 nets over the slew limit. Its route was
+still running when this was written, so the sign-off figures below are still
+those of `sce_top_eco_5`. Every miss stands in `signoff/pending`.
 Figures name the run in `runs/` that made them, and figures that rest on the
 SRAMs' typical-only views are estimates.
 
