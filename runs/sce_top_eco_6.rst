@@ -148,14 +148,38 @@ encoder nets driven by the placement's buffers (up to 358 ps at SS) and the
 inputs of output list leaf buffers on ``clock_tree_split_buffer_22`` (214 ps),
 which repair_design does not change.
 
+Route and final report
+======================
+
+The route of commit 8702ef7 ended with no violation after its eighth
+(stubborn tiles) iteration; the flow's final report of the ECO variant,
+after leakage recovery::
+
+   leakage recovery after: setup WNS -78.60, hold WNS -23.34, slew violations 152, capacitance violations 0
+   leakage recovery after: 60077 cells: RVT 54763 (91.2%) LVT 4888 (8.1%) SLVT 426 (0.7%)
+
+=================================  ==============  ==============  ==============
+Figure (flow final report)         Before the ECO  ECO of eco_5    This ECO
+=================================  ==============  ==============  ==============
+setup WNS at SS                    -79.7 ps        -169.8 ps       -78.6 ps
+hold WNS                           -104.4 ps       -21.0 ps        -23.3 ps
+slew misses                        192             199             152
+own cells, RVT / SLVT              89.1% / 0.7%    91.0% / 1.1%    91.2% / 0.7%
+=================================  ==============  ==============  ==============
+
+The worst setup path is still a stream input, ``s_axis_tdata[28]`` to
+``u_receiver/head_beat[28]``, through eleven BUFx2 hold buffers: three left
+from the flow after logic (not in the single-load chain from the port, so
+not taken out) and eight from this ECO, 30 to 45 ps each at SS with their
+routed wires where the placement estimate had them shorter. The receiver's
+clock sits +22 ps behind the mean at SS here, not the +15 aimed at.
+
 Status
 ======
 
-The detailed route of commit 8702ef7 (all signal nets from the kept guides,
-12 threads) started at 09:50 on 2026-12-23; its final report, GDS and the
-``signoff`` run of its database were not finished when this record was
-written, so this record has no sign-off figure of it. The sign-off figures
-in the README are still those of run ``sce_top_eco_5``.
+The ``signoff`` run of this database (``-j 9 --record``) started at 11:44
+on 2026-12-23 and had not ended when this section was written. The sign-off
+figures in the README are still those of run ``sce_top_eco_5``.
 
 Next
 ====
