@@ -107,8 +107,10 @@ namespace eval ::port_clock {
         set x [expr {([lindex $driver_at 0] + ([lindex $pin_at 0] - [lindex $driver_at 0]) * $fraction) / double($dbu)}]
         set y [expr {([lindex $driver_at 1] + ([lindex $pin_at 1] - [lindex $driver_at 1]) * $fraction) / double($dbu)}]
         set segment [[$driver getNet] getName]
+        # Brackets in the name left the new nets without parasitics in sign-off's extraction
+        # (scan_out[22]_repeater_N not found), so the name carries the bit as _N_.
         insert_buffer -buffer_cell $master -net [sta_net $segment] -location [list $x $y] \
-          -buffer_name "${name}_repeater_$index"
+          -buffer_name "[string map {[ _ ] _} $name]repeater_$index"
         incr inserted
       }
       utl::info FLW 987 "Output $name: $count repeaters on [format %.0f $length] um from its driver."
