@@ -31,12 +31,16 @@ at FF (18 to 44 ps at SS), so hold from the input ports at FF needs a chain
 of buffers that setup at SS cannot carry (12 hold buffers on `s_axis_tdata[9]`).
 The same skew fails the specification's port register skew of 47 ps at FF.
 The ECO now re-clocks the port registers before its repair (commit 8702ef7,
-run record `sce_top_eco_6`): by its own timing the receiver sits at +22.4 /
-+3.5 ps and the output port registers at +34.2 / +21.1 ps from the mean at
-SS / FF, the repair needs 1,692 hold buffers instead of 10,988, and it leaves
-setup -5.1 ps on one endpoint and 16 nets over the slew limit. Its route was
-still running when this was written, so the sign-off figures below are still
-those of `sce_top_eco_5`. Every miss stands in `signoff/pending`.
+run `sce_top_eco_6`): the receiver and the output list's port registers are
+fed through buffer chains from earlier in the tree, and the status flags and
+the strobe from other leaves. `signoff` on that database passes the port
+register skew at every corner, and setup improves to -83.4 ps at SS (140
+endpoints, still a stream input through eleven hold buffers); hold is
+-23.3 ps at FF, 152 pins miss the slew limit (encoder nets that the placement
+buffered, up to 403 ps), one clock pin reads 61.9 ps at TT, and the scan
+output repeaters' bracketed names left their nets without parasitics in
+sign-off's extraction (`parasitics`, `power` and `ir` fail; the names are
+fixed at commit c0a49dc, not yet routed). Every miss stands in `signoff/pending`.
 Figures name the run in `runs/` that made them, and figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -44,13 +48,13 @@ SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -170.4 ps on 251 endpoints after the ECO, `signoff` (`sce_top_eco_5`); -59.3 ps before it |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -21.0 ps on 100 endpoints after the ECO, `signoff` (`sce_top_eco_5`); -104.4 ps before it |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -8.5 ps at SS on 17 endpoints, `signoff` (`sce_top_eco_5`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -83.4 ps on 140 endpoints, `signoff` (`sce_top_eco_6`); -170.4 ps in `sce_top_eco_5` |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -23.3 ps on 145 endpoints, `signoff` (`sce_top_eco_6`); -21.0 ps in `sce_top_eco_5` |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.5 ps at SS on 5 endpoints, `signoff` (`sce_top_eco_6`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 90 ps at SS and 61 ps at FF (79 of 227 over at FF) after the ECO, `signoff` (`sce_top_eco_5`) |
-| Clock slew at TT | 60 ps | met in `signoff` | open: 64.3 ps on 2 pins after the ECO moved 23 sinks to nearer leaves, 243 ps on 4 before (`sce_top_eco_5`) |
-| Flat timing across the hierarchy | clean | | open: ECO database, setup -160.4 ps at SS, hold -8.5 ps at SS and -21.0 ps at FF (`sce_top_eco_5`); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | met in `signoff` (`sce_top_eco_6`, port registers re-clocked in the ECO); 90 ps at SS and 61 ps at FF in `sce_top_eco_5` |
+| Clock slew at TT | 60 ps | met in `signoff` | open: 61.9 ps on 1 encoder pin, `signoff` (`sce_top_eco_6`) |
+| Flat timing across the hierarchy | clean | | open: ECO database of `sce_top_eco_6`, setup -71.4 ps at SS on 105 endpoints, hold -7.5 ps at SS and -23.3 ps at FF; the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | own cells after the ECO: RVT 91.0%, SLVT 1.1% (`sce_top_eco_5`); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
