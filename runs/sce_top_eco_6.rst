@@ -180,7 +180,7 @@ Sign-off
 ``signoff run signoff/sce_top.toml -j 9 --record`` on this database, started
 at 11:44 on 2026-12-23 (lines as the tool gave them, shortened)::
 
-   PASS  clocks ... 8 of 10 items passed
+   OPEN  clocks       8 of 10 items passed
            fail slew/func/TT: 61.864 ps (at most 60), u_encoder/g_buffer[0].g_word[3].chunk[183]$_DFF_P_/CLK; 1 of 7126 pins over
    OPEN  slack        31 of 36 items passed
            fail setup/func/SS: -0.083389 ns, s_axis_tdata[28] to u_receiver/head_beat[28]$_DFFE_PP_/D; 140 of 23955 endpoints miss
@@ -194,8 +194,7 @@ at 11:44 on 2026-12-23 (lines as the tool gave them, shortened)::
    FAIL  gatesim      20 of 21 items passed
            fail pending/*: nothing fails under the pending row sce_top:gatesim: remove the row
 
-(The ``clocks`` line reads OPEN in the log; its port register skew items all
-pass.) ``lock``, ``size``, ``placement``, ``structure``, ``design``,
+Every port register skew item of ``clocks`` passes. ``lock``, ``size``, ``placement``, ``structure``, ``design``,
 ``bench``, ``equiv``, ``coverage``, ``crossings``, ``grid``, ``corners``,
 ``macros``, ``exceptions``, ``constrained``, ``sdc``, ``lvs``, ``mutants``,
 ``rtl`` and ``routing`` pass. The repeaters' names carried the port's
