@@ -400,13 +400,17 @@ corners as the buffers do, so at FF the gated registers still lead by about
 
 The same imbalance moves the register mean against the port registers. On
 the routed top the stream registers of ``u_receiver`` and ``u_output_list``
-sit 18 to 44 ps behind the mean at SS and 41 to 53 ps behind it at FF, where
+sat 18 to 44 ps behind the mean at SS and 41 to 53 ps behind it at FF, where
 the specification allows 47 ps, and the two sequencer flags that drive
-``step_error`` and ``step_overflow`` sit about 100 ps ahead of it at SS (run
-``sce_top_eco_5``). The port registers therefore need a branch of their own
-that is balanced at both corners. The ``m_axis_tready`` paths show the cost:
-hold at FF wants about 140 ps of buffers on them, and setup at SS then
-misses by about 55 ps.
+``step_error`` and ``step_overflow`` sat about 100 ps ahead of it at SS (run
+``sce_top_eco_5``). Two wire stages of the receiver's path keep 82 and 69 ps
+of their 100 and 88 ps at FF, where a buffer keeps about 60%. The ECO
+therefore re-clocks the port registers before its repair
+(``flow/sce_top/port_clock.tcl``): the receiver's common tree buffer and the
+output list's port leaf buffers are fed from earlier tree buffers through
+chains of the tree's BUFx12f, chosen for a goal at SS and at FF, and the flags
+and the strobe move to other leaves near them. On the ECO database of run
+``sce_top_eco_6`` every port register lies within the 47 ps at every corner.
 
 The tree builder now and then hangs one sink on a leaf far from its cluster
 (92 um on one encoder leaf, 243 ps of clock slew at TT). The ECO moves every
