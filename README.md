@@ -88,7 +88,12 @@ their nets had no wire.
 the builds of the last two sessions started from an empty build folder: the
 tile with `make tile-final`, the top with `make top-cts`, `make top-route`
 and `make top-eco`, each stage kept or redone by the content of its inputs
-(`scripts/orfs_stamped.py`, which hashes a GDS without its dates).
+(`scripts/orfs_stamped.py`, which hashes a GDS without its dates). A clean
+clone of commit b3c55aa with an empty build folder then rebuilt the tile to
+the same netlist, DEF and views as the working build (`make tile-final`, 8
+threads), and the top to global route with the same `5_1_grt.odb` (`make
+top-grt`), so those stages repeat exactly; its route, ECO and sign-off, the
+release run proper, are still to run (run record `sce_top_eco_6`, Next).
 
 ## RTL freeze
 
