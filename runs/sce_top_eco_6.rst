@@ -203,6 +203,17 @@ nets without parasitics, which also stopped ``power`` and ``ir``; the names
 are fixed in ``port_clock.tcl`` for the next route. The gate-level
 simulation now passes in a full run, so its pending row went.
 
+The run ended (44 minutes of DRC)::
+
+   PASS  drc          3 of 3 items passed, 2620 s
+           note: the deck ran on 658 of the die's 3290 windows; --seed draws others
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row sce_top:levels: remove the row
+   SIGNOFF FAIL sce_top (not signed off): 21 passed; failed: gatesim, power, ir, parasitics, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+So the top now finds the tile's passing run on the same GDS and RTL, and its
+pending row went as well. ``runs/signoff.csv`` took the run's 13 figures.
+
 The project's own checks on this netlist: the scan shift simulation passes
 on all 36 chains (128 bits each), the four-state reset check passes, and the
 Vt mix of the top's own cells is RVT 91.2%, SLVT 0.7% (30.50 uW at TT in
@@ -218,7 +229,7 @@ Next
 ====
 
 1. Route the ECO again with the repeater names fixed, and judge it with a
-   full ``signoff`` run (its DRC part had not ended when this was written).
+   full ``signoff`` run.
 2. The setup miss on ``u_receiver/head_beat[28]`` (-5.1 ps by the ECO's own
    timing): the receiver sits at +22.4 ps at SS, against a goal of +15; the
    chain's length correction should use the measured delay per buffer

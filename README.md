@@ -63,7 +63,7 @@ SRAMs' typical-only views are estimates.
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (`sce_top_eco_5`; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_eco_5`); M7.W.2 is gone; LVS passes |
+| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_eco_6`, as in `sce_top_eco_5`); M7.W.2 is gone; LVS passes |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
