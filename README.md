@@ -71,18 +71,18 @@ SRAMs' typical-only views are estimates.
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
 and mutant bars at both levels. Confirmed on the top's ECO database by
-`signoff`: the tile scan chains joined in the RTL (`equiv`), the encoder's
-flop names (`rtl`), LVS, routing and static IR drop. The ECO stage now builds a routed database,
-and `make handoff` builds both levels' views from it, which read back
-within 0.40 ps of the routed top on all 916 port figures at SS, TT and FF
-(run records `sce_top_eco_5` and `sce_top_handoff`). Open at the top: setup, hold, port register skew, clock
-and signal slew, flat timing, the gate-level simulation (its failure
-was in the tile's simulation checks, fixed at commit 563e405 and passing
-under `signoff --only gatesim`, not yet in a full run), and the release run. The order of work is in the run record `sce_top_eco_5`
-(Next): a branch for the port registers balanced at both corners, the
-clock gates balanced at FF as well as SS, and hold repair that estimates
-the wires of new nets, since the ECO sized its 10,988 hold buffers as if
-their nets had no wire.
+`signoff` (run `sce_top_eco_6`): the port register skew at every corner, the
+tile scan chains joined in the RTL (`equiv`), the encoder's flop names
+(`rtl`), the gate-level simulation, the levels check against the tile's
+passing run, DRC on the judged windows, LVS and routing. Static IR drop
+passed on the database of `sce_top_eco_5` (VDD 1.32%, VSS 1.12%). `make
+handoff` builds both levels' views from the ECO database; the views of
+`sce_top_eco_5` read back within 0.40 ps of the routed top on all 916 port
+figures at SS, TT and FF (run record `sce_top_handoff`), and have not been
+built again from `sce_top_eco_6`. Open at the top: setup, hold, clock and
+signal slew, flat timing, the parasitics of the scan output repeaters (and
+with them `power` and `ir`), and the release run. The order of work is in
+the run record `sce_top_eco_6` (Next).
 
 `make signoff` has not yet been run end to end from a clean checkout, but
 the builds of the last two sessions started from an empty build folder: the
