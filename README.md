@@ -21,15 +21,10 @@ global route (commits 2ff20a4 and 240b553, run `sce_top_route_5`), and its
 ECO now completes: since its incremental routes stopped on DRT-1231, it
 routes every signal net again from the kept guides after the repair
 (commit 4751385, run `sce_top_eco_5`, two hours of detailed route to no
-violation). On it `signoff` passes 20 checks, among them `lvs`, `ir` and
-`routing`, and `equiv`, `rtl` and `drc` fail only on their stale pending
-rows (SIGNOFF FAIL with 21 passed), and
-the scan shift, four-state reset and Vt mix checks pass. The top still
-misses setup: -170.4 ps at SS, hold -21.0 ps at FF, and 199 slew misses. The cause is the clock of the port registers. The stream registers
-of `u_receiver` and `u_output_list` sit 41 to 53 ps behind the register mean
-at FF (18 to 44 ps at SS), so hold from the input ports at FF needs a chain
-of buffers that setup at SS cannot carry (12 hold buffers on `s_axis_tdata[9]`).
-The same skew fails the specification's port register skew of 47 ps at FF.
+violation). There it missed setup by 170.4 ps at SS, because the stream
+registers of `u_receiver` and `u_output_list` sat 41 to 53 ps behind the
+register mean at FF, so hold from the input ports needed buffer chains that
+setup at SS could not carry, and the same skew failed the port register skew.
 The ECO now re-clocks the port registers before its repair (commit 8702ef7,
 run `sce_top_eco_6`): the receiver and the output list's port registers are
 fed through buffer chains from earlier in the tree, and the status flags and
@@ -40,7 +35,8 @@ endpoints, still a stream input through eleven hold buffers); hold is
 buffered, up to 403 ps), one clock pin reads 61.9 ps at TT, and the scan
 output repeaters' bracketed names left their nets without parasitics in
 sign-off's extraction (`parasitics`, `power` and `ir` fail; the names are
-fixed at commit c0a49dc, not yet routed). Every miss stands in `signoff/pending`.
+fixed at commit c0a49dc, not yet routed). SIGNOFF FAIL with 21 passed; the
+scan shift, four-state reset and Vt mix checks pass on its netlist. Every miss stands in `signoff/pending`.
 Figures name the run in `runs/` that made them, and figures that rest on the
 SRAMs' typical-only views are estimates.
 
