@@ -99,7 +99,43 @@ top-eco-run:
 		TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=eco open_6_final.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Last timing fixes on the routed ECO database (flow/sce_top/fix.tcl), then the fix variant's final
+# report and GDS. Redone only when the content of its inputs changes.
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/sce_top/fix
+TOP_FIX_STAMP = $(TOP_WORK)/stamp_fix.md5
+TOP_FIX_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
+	flow/sce_top/fix.tcl flow/sce_top/port_clock.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl \
+	flow/leakage_recovery.tcl flow/sce_top/rules.mk \
+	$(sort $(wildcard constraints/sce_top_*.sdc))
+# Hold slack (ps, at every scene) that a surplus hold buffer's paths keep after it goes, and the
+# setup slack (ps) that its removal aims at
+export TOP_FIX_HOLD_KEEP = 5
+export TOP_FIX_SETUP_TARGET = 5
+# Nets over the slew limit get repeaters every TOP_FIX_REPEAT_UM um from driver to slow load
+export TOP_FIX_REPEAT_UM = 40
+export TOP_FIX_REPEATER = BUFx6f_ASAP7_75t_R
+# Margins (ps) of the repair, for the nets routed again
+export TOP_FIX_HOLD_MARGIN = 3
+export TOP_FIX_SETUP_MARGIN = 3
+.PHONY: top-fix top-fix-run
+top-fix: top-eco
+	@stamp=$$(scripts/content_hash.py $(TOP_FIX_INPUTS)) && \
+	if [ -f $(TOP_FIX_RESULTS)/6_final.gds ] && [ "$$stamp" = "$$(cat $(TOP_FIX_STAMP) 2>/dev/null)" ]; then \
+	  echo "top-fix: kept, its inputs are unchanged"; \
+	else \
+	  rm -f $(TOP_FIX_STAMP) && $(MAKE) --no-print-directory top-fix-run && echo $$stamp > $(TOP_FIX_STAMP); \
+	fi
+
+top-fix-run:
+	rm -rf $(TOP_FIX_RESULTS)
+	mkdir -p $(TOP_FIX_RESULTS) $(TOP_WORK)/reports/asap7/sce_top/fix $(TOP_WORK)/logs/asap7/sce_top/fix
+	cp $(TOP_ECO_RESULTS)/* $(TOP_FIX_RESULTS)/
+	rm -f $(TOP_FIX_RESULTS)/6_1_fill.odb $(TOP_FIX_RESULTS)/6_final.gds $(TOP_FIX_RESULTS)/6_1_merged.gds
+	echo 'if {[catch {source $(CURDIR)/flow/sce_top/fix.tcl} message]} {puts "Fix failed: $$message"; exit 1}; exit 0' | \
+		TOP_FIX_SPEF=$(TOP_ECO_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=fix open_6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=fix do-6_report do-gds
+
 # Routed top picture, from the final report's routing image
 .PHONY: top-picture-routed
 top-picture-routed:
-	convert $(TOP_WORK)/reports/asap7/sce_top/eco/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png
+	convert $(TOP_WORK)/reports/asap7/sce_top/fix/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png

@@ -1,0 +1,504 @@
+# Last timing fixes on the routed ECO database (make top-fix)
+#
+# The ECO (eco.tcl) repairs on the parasitics of the route before it, with placement estimates on
+# the nets that it makes, and then routes every signal net again. That route moves slack and slew:
+# on run sce_top_eco_6 the ECO's own timing read setup -5.1 ps and 16 slew misses, and the routed
+# database read -78.6 ps and 152. This stage repairs what is left on the ECO route's own extracted
+# parasitics and routes only the nets that it changes.
+#
+# - Surplus hold buffers: on each path that misses setup, the hold buffers whose removal keeps
+#   every hold path through them at both corners above TOP_FIX_HOLD_KEEP are taken out, the
+#   largest hold slack first, until the path's setup slack is met. A BUFx2 hold buffer costs about
+#   three times at SS what it gives at FF, so a chain sized on estimates overshoots setup.
+# - Long wires: a load pin over the slew limit whose net spans more than TOP_FIX_REPEAT_UM gets
+#   repeaters on its net. The routed wire of such a net runs on the lower layers (about 0.47 fF/um
+#   and a few kohm), where repair_design's layer estimate sees no violation and leaves it.
+# - Then repair_design, hold repair that spends no setup, and setup repair that leaves the hold
+#   buffers alone, as in the ECO.
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+set ::clock_tree_built 1
+# The parasitics are read before the constraints, as sign-off does, so that the port budgets'
+# reference register is chosen on the routed clock arrivals.
+proc read_fix_spef {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(TOP_FIX_SPEF)
+  }
+}
+read_fix_spef
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc fix_report {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 990 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+fix_report "routed ECO database"
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir port_clock.tcl]
+source [file join $flow_dir clock_leaves.tcl]
+
+namespace eval ::fix {
+  variable slow_clock_nets {}
+  # Worst hold slack through a pin at one scene, and the delay of the cell arc that ends there on
+  # that path, in seconds
+  proc hold_at {pin scene} {
+    set ends [find_timing_paths -path_delay min -through $pin -corner $scene -group_path_count 1]
+    if {![llength $ends]} {
+      return {}
+    }
+    set end [lindex $ends 0]
+    set previous {}
+    set delay {}
+    foreach point [get_property $end points] {
+      set at [get_property $point arrival]
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+        set delay [expr {$at - $previous}]
+        break
+      }
+      set previous $at
+    }
+    if {$delay eq ""} {
+      error "fix: no arc into [get_full_name $pin] on its own hold path"
+    }
+    return [list [get_property $end slack] $delay]
+  }
+
+  proc is_hold_buffer {inst_name} {
+    return [regexp {(^|/)hold[0-9]+$} $inst_name]
+  }
+
+  # Hold buffers to take out of the paths that miss setup. Returns their names.
+  proc surplus_hold {keep target max_ends} {
+    # Path properties are in the session's time unit
+    set ps [sta::time_sta_ui 1e-12]
+    set keep [expr {$keep * $ps}]
+    set target [expr {$target * $ps}]
+    set scenes [sta::scenes]
+    set removed {}
+    set known {}
+    set ends [find_timing_paths -path_delay max -group_path_count $max_ends -endpoint_path_count 1 \
+      -slack_max 0]
+    utl::info FLW 991 "[llength $ends] setup path ends under 0 ps to look at for surplus hold buffers."
+    # The path ends and their points belong to the search, and the next search frees them, so
+    # each path's figures are copied out first: its slack, and its hold buffers with the delay
+    # that each adds to it.
+    set setup_paths {}
+    foreach end $ends {
+      set buffers {}
+      set previous {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set at [get_property $point arrival]
+        set pin_name [get_full_name $pin]
+        set inst [file dirname $pin_name]
+        if {[get_property $pin direction] eq "output" && [is_hold_buffer $inst] && $previous ne ""} {
+          lappend buffers [list $inst $pin_name [expr {$at - $previous}]]
+        }
+        set previous $at
+      }
+      lappend setup_paths [list [get_property $end slack] $buffers]
+    }
+    set paths 0
+    foreach setup_path $setup_paths {
+      lassign $setup_path slack buffers
+      set need [expr {$target - $slack}]
+      set candidates {}
+      set spent {}
+      foreach scene $scenes {
+        dict set spent $scene 0.0
+      }
+      foreach buffer $buffers {
+        lassign $buffer inst pin_name gain
+        if {[dict exists $removed $inst]} {
+          set need [expr {$need - $gain}]
+          foreach scene $scenes {
+            dict set spent $scene [expr {[dict get $spent $scene] + [lindex [dict get $removed $inst $scene] 1]}]
+          }
+          continue
+        }
+        set entry [dict create gain $gain]
+        set usable 1
+        foreach scene $scenes {
+          if {![dict exists $known $inst $scene]} {
+            dict set known $inst $scene [hold_at [get_pins $pin_name] $scene]
+          }
+          set hold [dict get $known $inst $scene]
+          if {![llength $hold]} {
+            set usable 0
+            break
+          }
+          dict set entry $scene $hold
+        }
+        if {$usable} {
+          dict set candidates $inst $entry
+        }
+      }
+      if {$need <= 0} {
+        continue
+      }
+      # Largest worst-scene hold margin first
+      set ranked {}
+      dict for {inst entry} $candidates {
+        set margin 1e30
+        foreach scene $scenes {
+          lassign [dict get $entry $scene] slack delay
+          set margin [expr {min($margin, $slack - $delay)}]
+        }
+        lappend ranked [list $margin $inst]
+      }
+      set chosen {}
+      foreach pair [lsort -real -decreasing -index 0 $ranked] {
+        if {$need <= 0} {
+          break
+        }
+        set inst [lindex $pair 1]
+        # Every chosen buffer's hold paths lose the delay of all the buffers taken from this path
+        set trial $spent
+        foreach scene $scenes {
+          dict set trial $scene [expr {[dict get $trial $scene] + [lindex [dict get $candidates $inst $scene] 1]}]
+        }
+        set fits 1
+        foreach other [concat $chosen [list $inst]] {
+          foreach scene $scenes {
+            set slack [lindex [dict get $candidates $other $scene] 0]
+            if {$slack - [dict get $trial $scene] < $keep} {
+              set fits 0
+            }
+          }
+        }
+        if {$fits} {
+          lappend chosen $inst
+          set spent $trial
+          set need [expr {$need - [dict get $candidates $inst gain]}]
+        }
+      }
+      foreach inst $chosen {
+        set per_scene {}
+        foreach scene $scenes {
+          dict set per_scene $scene [dict get $candidates $inst $scene]
+        }
+        dict set removed $inst $per_scene
+      }
+      if {[llength $chosen]} {
+        incr paths
+      }
+    }
+    utl::info FLW 992 "[dict size $removed] surplus hold buffers on $paths paths that miss setup\
+      (time unit [format %g $ps] per ps)."
+    return [dict keys $removed]
+  }
+
+  # Takes buffers out in the database: each buffer's loads go over to its input net (remove_buffers
+  # stops inside the incremental global route, GRT-0703).
+  proc remove_buffers_db {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "fix: no instance $name"
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getBTerms]]} {
+        error "fix: hold buffer $name drives a port"
+      }
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    return [llength $names]
+  }
+
+  # Nets to repeat: a signal net, not in the clock network, with a load pin over the slew limit
+  # at any scene, and that load over max_um from the driver. Returns {net {x y} ...} with the load
+  # position of the worst such load.
+  proc long_slow_nets {max_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set nets {}
+    set clock_nets 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK" || [sta::is_clock $pin]} {
+        variable slow_clock_nets
+        dict set slow_clock_nets [$net getName] 1
+        incr clock_nets
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [[$iterm getInst] getLocation] lx ly
+      set um [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+      if {$um > $max_um} {
+        dict set nets [$net getName] [list $um [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
+      }
+    }
+    utl::info FLW 993 "[dict size $nets] nets over the slew limit with a load over $max_um um from its driver; $clock_nets clock pins over it, whose nets are split below."
+    return $nets
+  }
+
+  # Clock nets over the slew limit that a buffer drives. With two or more loads, a copy of the buffer
+  # on the same input net, placed amid the farther half of the loads, takes them over. On the ECO's
+  # routed top these were the nets from the split buffers to the leaf buffers (clkbuf_leaf_166 to
+  # _200, up to 191 ps at SS), each a long wire to some twenty leaves. Returns the number of copies.
+  proc split_clock_nets {} {
+    variable slow_clock_nets
+    set block [ord::get_db_block]
+    set split 0
+    dict for {name _} $slow_clock_nets {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set driver_at [::clock_leaves::center $buffer]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [list [::clock_leaves::distance [::clock_leaves::center [$iterm getInst]] $driver_at] $iterm]
+        }
+      }
+      if {[llength [$net getBTerms]] || ![llength $loads]} {
+        continue
+      }
+      if {[llength $loads] == 1} {
+        # One load: a copy of the driver midway along the wire drives it. On the ECO's routed top
+        # these were the wire buffers that repair_design had put on the clock's root (wire29012,
+        # 245 ps at SS), whose nets ran on the lower layers.
+        set iterm [lindex $loads 0 1]
+        lassign [::clock_leaves::center [$iterm getInst]] lx ly
+        set copy_name "[$buffer getName]_repeater"
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        $copy setLocation [expr {int(([lindex $driver_at 0] + $lx) / 2)}] [expr {int(([lindex $driver_at 1] + $ly) / 2)}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $net
+        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        utl::info FLW 950 "Clock net $name: its one load driven by a copy of [$buffer getName] midway."
+        incr split
+        continue
+      }
+      set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+      set x 0
+      set y 0
+      foreach entry $far {
+        lassign [::clock_leaves::center [[lindex $entry 1] getInst]] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+      set copy_name "[$buffer getName]_split"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [$input getNet]
+      set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach entry $far {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      utl::info FLW 989 "Clock net $name: [llength $far] of [llength $loads] loads moved to a copy of [$buffer getName]."
+      incr split
+    }
+    return $split
+  }
+
+  # Repeaters on each net, evenly from its driver to the slow load, so that no stretch is longer
+  # than max_um. Each goes on the net between the driver and the one after it, so it drives the
+  # rest of the net.
+  proc repeat_nets {nets master max_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set inserted 0
+    dict for {name entry} $nets {
+      lassign $entry um lx ly
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] dx dy
+      set dx [expr {$dx / double($dbu)}]
+      set dy [expr {$dy / double($dbu)}]
+      set count [expr {int(ceil($um / $max_um)) - 1}]
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set x [expr {$dx + ($lx - $dx) * $fraction}]
+        set y [expr {$dy + ($ly - $dy) * $fraction}]
+        # The farthest first; each later one goes on the driver's net, before the last one
+        insert_buffer -buffer_cell $master -net [::port_clock::sta_net [[$driver getNet] getName]] -location [list $x $y] \
+          -buffer_name "slew_repeater_${inserted}"
+        incr inserted
+      }
+    }
+    return $inserted
+  }
+}
+
+# Cells before the edits
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# What to change, on the routed parasitics
+set slow_nets [::fix::long_slow_nets $::env(TOP_FIX_REPEAT_UM)]
+set surplus [::fix::surplus_hold $::env(TOP_FIX_HOLD_KEEP) $::env(TOP_FIX_SETUP_TARGET) 2000]
+
+remove_fillers
+global_route -start_incremental
+set pins_before [::port_clock::net_pins]
+utl::info FLW 994 "[::fix::repeat_nets $slow_nets $::env(TOP_FIX_REPEATER) $::env(TOP_FIX_REPEAT_UM)] repeaters on long slow nets."
+utl::info FLW 995 "[::fix::remove_buffers_db $surplus] surplus hold buffers removed."
+utl::info FLW 988 "[::fix::split_clock_nets] clock nets over the slew limit split."
+
+# Parasitics as in the ECO: placement estimates everywhere, the routed SPEF over them, and the nets
+# that the edits changed estimated again. The resizer estimates the nets that it changes itself.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_fix_spef
+utl::info FLW 996 "[::port_clock::estimate_nets [::port_clock::changed_nets $pins_before]] nets changed by the edits get placement estimates."
+fix_report "after the edits"
+
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(TOP_FIX_HOLD_MARGIN) -verbose
+set hold_buffers [lmap inst [$block getInsts] {expr {[::fix::is_hold_buffer [$inst getName]] ? $inst : [continue]}}]
+foreach inst $hold_buffers {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $::env(TOP_FIX_SETUP_MARGIN) -skip_buffer_removal -verbose
+foreach inst $hold_buffers {
+  $inst setDoNotTouch 0
+}
+repair_timing -hold -hold_margin 0 -verbose
+repair_design -verbose
+fix_report "after the repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+if {[info exists ::env(TOP_FIX_TRIAL)] && $::env(TOP_FIX_TRIAL)} {
+  utl::info FLW 997 "Trial fix: stopped after the repair, with no database written."
+  return
+}
+
+# New and resized cells are legalized with a free site on each side while the rest stay locked,
+# as in the ECO.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend changed $inst
+  }
+}
+set padded {}
+foreach inst $changed {
+  set name [$inst getName]
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $cell] != 1} {
+    error "fix: cell $name is not one cell in the timing graph"
+  }
+  lappend padded {*}$cell
+}
+set_placement_padding -instances $padded -left 1 -right 1
+detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+utl::info FLW 998 "[llength $changed] new or resized cells legalized."
+
+# The nets of new, resized or moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact [list POWER GROUND] [$net getSigType]] < 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [::port_clock::changed_nets $pins_before] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 999 "Fix routes [dict size $touched] nets again."
+global_route -end_incremental
+file mkdir $::env(REPORTS_DIR)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -verbose 1]
+foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
+    REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend route_args $flag $::env($var)
+  }
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "fix route left nets unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

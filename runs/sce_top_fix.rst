@@ -1,0 +1,100 @@
+===========================================
+Top: last fixes on the ECO's routed database
+===========================================
+
+The ECO of run ``sce_top_eco_6`` repaired on the routed parasitics of the
+build before it, with placement estimates on the nets that it made, and then
+routed every signal net again. That route moved the figures: the ECO's own
+timing read setup -5.1 ps and 16 slew misses, the routed database -78.6 ps
+and 152 (flow final report). This run adds a stage after the ECO, ``make
+top-fix`` (``flow/sce_top/fix.tcl``), that repairs what the ECO's route left
+on that route's own extracted parasitics and routes only the nets that it
+changes. It was first tried on the ECO database of run ``sce_top_eco_6``
+in the working build.
+
+What the routed ECO database showed
+===================================
+
+A session on the ECO's ``6_final.odb`` with its SPEF read at both corners,
+sign-off's SDC read after the SPEF (scratch scripts under
+``build/analysis``):
+
+- The port budgets' reference register is the same whether the SDC is read
+  before or after the SPEF (``u_encoder/g_buffer[1].g_word[2].chunk[13]``),
+  so that order did not cause the miss.
+- The worst setup path, ``s_axis_tdata[28]`` to ``u_receiver/head_beat[28]``
+  (-83.6 ps at SS), carries ten ``BUFx2`` hold buffers, about 356 ps at SS,
+  around some 130 ps of logic, and its hold slack is +119.6 ps at SS and
+  +43.9 ps at FF. An RVT ``BUFx2`` takes 30 to 45 ps at SS and about a third
+  of that at FF, so each ps of hold bought at FF costs about three at SS; the
+  ECO sized the chains on estimates, and its first hold repair could spend
+  setup.
+- The port groups' clocks moved with the route (ps from the register mean,
+  SS / FF, ECO's estimate then routed): receiver +22.4 / +3.5 then
+  +38.4 / +15.4; output port registers +34.2 / +21.1 then +6.9 / +3.2; the
+  rest of the output list -3.9 / +28.5 routed, 25 ps later than its port
+  registers at FF, which is the hold miss on the output list's scan paths
+  (``m_axis_tkeep[6]`` to ``prefetch_data[2][10]`` SI, -23.3 ps at FF);
+  flags -23.1 / +16.2 (estimated -23.6 / +15.2); strobe +44.4 / +19.0
+  (estimated +21.1 / +1.0). The buffer chains of the port branches route
+  differently from their estimates by up to 27 ps.
+- Slew: the slow signal pins are loads at the end of long two-pin nets, for
+  example ``u_encoder/wire29213`` (``BUFx6f``) to ``u_encoder/wire29212``,
+  81 um apart with 38.6 fF of wire (0.47 fF/um, lower layers), 403 ps at SS.
+  repair_design leaves them, since its layer estimate of that wire is fast.
+  The slow clock pins are the inputs of leaf buffers on split nets
+  (``clock_tree_split_net_21`` and ``_22``, some twenty leaves each, up to
+  191 ps at SS) and the wire buffers that repair_design put on the clock's
+  root (``wire29012``, 245 ps).
+
+What the stage does
+===================
+
+On the ECO's routed database and its SPEF (the SPEF read before the SDC, as
+sign-off reads them):
+
+1. Surplus hold buffers: on each path that misses setup, the hold buffers
+   whose removal keeps the worst hold path through each at every corner
+   above 5 ps (``TOP_FIX_HOLD_KEEP``) are taken out, largest hold margin
+   first, until the path aims at +5 ps (``TOP_FIX_SETUP_TARGET``). Each
+   buffer's hold slack and delay come from a path search at each corner.
+2. Long slow nets: a signal net with a load over the slew limit more than
+   40 um from its driver gets ``BUFx6f`` repeaters every 40 um.
+3. Slow clock nets: a buffer's clock net with a load over the slew limit is
+   split, its farther half of loads moved to a copy of the buffer amid them;
+   one with a single load gets a copy of its driver midway.
+4. Placement estimates for the changed nets over the routed SPEF, then
+   repair_design, hold repair that spends no setup (3 ps margin), setup
+   repair that leaves the hold buffers alone, and hold repair again.
+5. New and resized cells are legalized with a free site on each side, the
+   rest locked; the nets of changed cells lose their wires and are routed
+   again incrementally; fillers go back. The final report (with leakage
+   recovery) and the GDS follow as for the ECO.
+
+Trials on the ECO database of run sce_top_eco_6
+===============================================
+
+By the stage's own timing (routed SPEF, placement estimates on changed
+nets), before any route (``TOP_FIX_TRIAL=1``):
+
+==================================  ==========  ==========  ============  ================
+Version                             Setup WNS   Hold WNS    Slew misses   Cells changed
+==================================  ==========  ==========  ============  ================
+routed ECO database                 -83.6 ps    -23.3 ps    152
+1 and 2 only, then the repair       -15.5 ps    +1.1 ps     37 (clock)    95 removed, 60
+                                                                          repeaters, 59
+                                                                          hold buffers
+1 to 3, then the repair             -6.6 ps     +1.5 ps     5             95 removed, 60
+                                                                          repeaters, 4 clock
+                                                                          nets split, 950
+                                                                          hold buffers
+==================================  ==========  ==========  ============  ================
+
+The surplus step took 95 hold buffers off 66 of the 140 failing paths; the
+others had no buffer that hold could spare. Splitting the four slow clock
+nets made their leaves earlier and cost 950 hold buffers, but took setup from
+-15.5 to -6.6 ps. What is left by this timing is nine endpoints on the
+stream inputs (``m_axis_tready`` to ``u_output_list/m_axis_tdata[55]``,
+``s_axis_tvalid`` to ``u_receiver/head_beat[28]``) and five slow pins on the
+clock root's single-load wire buffers, which step 3 now also repeats (not yet
+tried).
