@@ -2,9 +2,10 @@
 # project's own checks on its final netlist and database.
 SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
-# The top's final database is the fix variant's: the ECO's, with its last violations fixed on its
-# own routed parasitics (flow/sce_top/rules.mk).
-TOP_FINAL = $(TOP_FIX_RESULTS)/6_final
+# The top's final database is the ECO variant's (flow/sce_top/rules.mk). The fix stage after it
+# (make top-fix) is not yet part of the build: its incremental route stopped on DRT-1231 (run record
+# sce_top_fix).
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 
 .PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing
 
@@ -27,7 +28,7 @@ signoff-tile: tile-final
 
 top-final: tile-final
 	$(TOP_STAMPED) finish
-	$(MAKE) --no-print-directory top-fix
+	$(MAKE) --no-print-directory top-eco
 
 signoff-top: top-final
 	signoff run signoff/sce_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_top

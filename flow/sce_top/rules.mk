@@ -138,4 +138,4 @@ top-fix-run:
 # Routed top picture, from the final report's routing image
 .PHONY: top-picture-routed
 top-picture-routed:
-	convert $(TOP_WORK)/reports/asap7/sce_top/fix/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png
+	convert $(TOP_WORK)/reports/asap7/sce_top/eco/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png
