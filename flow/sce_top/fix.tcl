@@ -484,6 +484,33 @@ utl::info FLW 999 "Fix routes [dict size $touched] nets again."
 global_route -end_incremental
 file mkdir $::env(REPORTS_DIR)
 
+# With TOP_FIX_FULL_ROUTE = 1 every signal net loses its wires and keeps its guide, as in the ECO.
+# The incremental route of the first trial (2,660 nets) stopped in its second optimization iteration
+# on DRT-1231 at the D pin of an unchanged flop (u_encoder/g_buffer[1].g_word[0].chunk[184]), as the
+# ECO's incremental routes had at scan enable pins: this router does not compute pin access again
+# for unchanged cells whose neighbours changed.
+if {$::env(TOP_FIX_FULL_ROUTE)} {
+  set stripped 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact [list POWER GROUND] [$net getSigType]] >= 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  utl::info FLW 959 "Fix routes all signal nets again: $stripped nets stripped of their wires,\
+    $unguided nets of two or more pins without a guide."
+  if {$unguided > 0} {
+    error "$unguided nets have no route guide for the full route"
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -verbose 1]
 foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
     VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen

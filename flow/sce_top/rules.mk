@@ -117,6 +117,8 @@ export TOP_FIX_REPEATER = BUFx6f_ASAP7_75t_R
 # Margins (ps) of the repair, for the nets routed again
 export TOP_FIX_HOLD_MARGIN = 3
 export TOP_FIX_SETUP_MARGIN = 3
+# Every signal net is routed again from its guide (see fix.tcl)
+export TOP_FIX_FULL_ROUTE = 1
 .PHONY: top-fix top-fix-run
 top-fix: top-eco
 	@stamp=$$(scripts/content_hash.py $(TOP_FIX_INPUTS)) && \
