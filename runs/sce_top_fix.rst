@@ -96,5 +96,32 @@ nets made their leaves earlier and cost 950 hold buffers, but took setup from
 -15.5 to -6.6 ps. What is left by this timing is nine endpoints on the
 stream inputs (``m_axis_tready`` to ``u_output_list/m_axis_tdata[55]``,
 ``s_axis_tvalid`` to ``u_receiver/head_beat[28]``) and five slow pins on the
-clock root's single-load wire buffers, which step 3 now also repeats (not yet
-tried).
+clock root's single-load wire buffers, which step 3 now also repeats.
+
+The incremental route stopped
+=============================
+
+``make top-fix-run TOP_CORES=4`` at commit ee414ef (the second trial's
+version, with the single-load clock repeaters not yet in it), on the ECO
+database of run ``sce_top_eco_6`` in the working build: the repair repeated
+the trial exactly (-6.6 / +1.5 ps, 5 slew pins), 1,384 new or resized cells
+were legalized with a free site on each side, and 2,660 nets lost their wires.
+The detailed route ran its 0th iteration over the whole die in 58 minutes
+(4 threads, beside the release run's ECO route) to 5,371 violations, its
+1st to about 750, and stopped in its 2nd::
+
+   [ERROR DRT-1231] Pin u_encoder/g_buffer\[1\].g_word\[0\].chunk\[184\]$_DFF_P_/D does not have access point
+   Fix failed: DRT-1231
+
+That is the fourth incremental route of the top to stop this way, here at
+the D pin of an unchanged flop rather than a scan enable pin. The likely cause
+is the router's pin access, which has no incremental update: the OpenROAD
+pull request "grt: don't use DRT APs when loading guides from odb" calls its
+change temporary until pin access supports incremental updates. This was
+read, not proved on this database.
+So the stage now routes every signal net again from its guides, as the ECO
+does (``TOP_FIX_FULL_ROUTE = 1``, commit 4af7004), and ``make signoff``
+keeps the ECO's database as the top's final one until a fix route completes.
+A full route moves every net again, so the fix stage's figures hold only as
+far as the reroute keeps the nets that it did not change; that is what its
+first full run has to show.
