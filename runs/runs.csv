@@ -53,3 +53,5 @@ sce_tile_signoff_3,tile,signoff,513a8ec,10.1,0,5.4,0,0,4116,signoff on the tile'
 sce_top_eco_6_trial1,top,eco,9e0c2f3,0.3,,-24.9,,,,ECO repair by its own timing (no route kept): receiver and output list chains timed without wires; output registers about 60 ps later than measured; last setup repair swapped hold buffers to SLVT; route stopped after 70 minutes
 sce_top_eco_6_trial2,top,eco,9e0c2f3,-94.4,,0.3,,,,trial (TOP_ECO_TRIAL=1) of uncommitted edits that went into 8702ef7 without mode leaves: branches timed with wires; output list by mode head at +31.8/+38.6 ps SS/FF; m_axis_tready paths miss setup with the hold buffers they need
 sce_top_eco_6,top,eco,8702ef7,-5.1,0,0.3,,,,ECO repair by its own timing: receiver +22.4/+3.5 ps and output port registers +34.2/+21.1 ps from the register mean at SS/FF; flags -23.6/+15.2; 384 flow hold buffers removed and 1692 added; 46 scan output repeaters; 16 slew nets left; route started (no sign-off yet)
+sce_top_fix_trial1,top,fix,ee414ef,-15.5,-50.5,1.1,,,,fix stage by its own timing on the ECO database of sce_top_eco_6 (no route): 95 surplus hold buffers removed; 60 repeaters on long slow nets; 59 hold buffers; 37 slow clock pins left
+sce_top_fix_trial2,top,fix,ee414ef,-6.6,-33.8,1.5,,,,as trial1 with 4 slow clock nets split: 950 hold buffers; 5 slew pins left; its incremental route stopped on DRT-1231 in the 2nd optimization iteration (no database)

@@ -125,3 +125,24 @@ keeps the ECO's database as the top's final one until a fix route completes.
 A full route moves every net again, so the fix stage's figures hold only as
 far as the reroute keeps the nets that it did not change; that is what its
 first full run has to show.
+
+Next
+====
+
+1. Route the fix stage in full (``make top-fix``, 12 threads, about 1.5 h
+   of detailed route as for the ECO) on the release run's ECO database, and
+   read its final report against the figures above: a full reroute moves
+   every net, so whether the stage's -6.6 ps and +1.5 ps survive it decides
+   whether it joins ``make signoff``. A run at 8 threads was started at
+   18:00 on 2026-12-23 beside the release run's sign-off and was not
+   expected to end within the session.
+2. If the reroute moves the figures again, bring the stage's wires closer to
+   its estimates before the route rather than after: the nets of the changed
+   cells are the ones that move most, so route them first and keep the rest
+   (an ECO route that avoids DRT-1231, for example by legalizing new cells
+   away from the cells whose pins they crowd), or repeat the stage.
+3. The nine stream input endpoints left at -6.6 ps by the stage's own timing:
+   a BUFx2 hold buffer costs about three times at SS what it gives at FF,
+   so the receiver and output list want a clock that sits later at SS and
+   earlier at FF than the mean, which the ECO's port branches aim at but
+   miss by up to 27 ps after routing (above).

@@ -12,33 +12,34 @@ an L-shaped outline.
 
 ![Routed top](doc/images/sce_top_routed.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (runs
-`sce_tile_reset`, `sce_tile_rebuild` and `sce_tile_rebuild_2`, the last
-rebuilt from an empty build folder at commit 41f43a6 with equal figures,
-and judged again with the present RTL in run `sce_tile_signoff_3`).
-The top was rebuilt with its clock gates balanced after the tree and on
-global route (commits 2ff20a4 and 240b553, run `sce_top_route_5`), and its
-ECO now completes: since its incremental routes stopped on DRT-1231, it
-routes every signal net again from the kept guides after the repair
-(commit 4751385, run `sce_top_eco_5`, two hours of detailed route to no
-violation). There it missed setup by 170.4 ps at SS, because the stream
-registers of `u_receiver` and `u_output_list` sat 41 to 53 ps behind the
-register mean at FF, so hold from the input ports needed buffer chains that
-setup at SS could not carry, and the same skew failed the port register skew.
-The ECO now re-clocks the port registers before its repair (commit 8702ef7,
-run `sce_top_eco_6`): the receiver and the output list's port registers are
-fed through buffer chains from earlier in the tree, and the status flags and
-the strobe from other leaves. `signoff` on that database passes the port
-register skew at every corner, and setup improves to -83.4 ps at SS (140
-endpoints, still a stream input through eleven hold buffers); hold is
--23.3 ps at FF, 152 pins miss the slew limit (encoder nets that the placement
-buffered, up to 403 ps), one clock pin reads 61.9 ps at TT, and the scan
-output repeaters' bracketed names left their nets without parasitics in
-sign-off's extraction (`parasitics`, `power` and `ir` fail; the names are
-fixed at commit c0a49dc, not yet routed). SIGNOFF FAIL with 21 passed; the
-scan shift, four-state reset and Vt mix checks pass on its netlist. Every miss stands in `signoff/pending`.
-Figures name the run in `runs/` that made them, and figures that rest on the
-SRAMs' typical-only views are estimates.
+**Status: not signed off.** The tile gives SIGNOFF PASS, last in the
+release run (below) from a clean clone with an empty build folder (27
+passed). The top gives SIGNOFF FAIL: on the ECO database of run
+`sce_top_eco_6` (commit 8702ef7) with 21 passed, setup missed by 83.4 ps at
+SS on 140 endpoints (stream inputs through up to eleven hold buffers), hold
+by 23.3 ps at FF on 145 (output list scan paths), 152 pins missed the slew
+limit and one clock pin read 61.9 ps at TT. The cause of most of it is that
+the ECO repairs on estimates and then routes every net again, which moves
+the figures (its own timing read -5.1 ps setup and 16 slew pins before that
+route). A fix stage after the ECO (`make top-fix`, `flow/sce_top/fix.tcl`)
+repairs on the ECO route's own parasitics: it takes surplus hold buffers off
+the failing setup paths, repeats long slow nets and splits slow clock nets,
+and its own timing then reads setup -6.6 ps, hold +1.5 ps and no slew miss
+(run record `sce_top_fix`). Its incremental route stopped on DRT-1231, as
+the ECO's had, so it now routes every net again and is not yet part of
+`make signoff`; its first full route is the next step. Every miss stands in
+`signoff/pending`. Figures name the run in `runs/` that made them, and
+figures that rest on the SRAMs' typical-only views are estimates.
+
+**Release run (in progress).** A clone of commit 5e07b28 with an empty
+build folder rebuilt the tile and the top through route, final report and
+ECO: the tile's netlist, DEF and views, the top's `5_1_grt.odb`,
+`5_route.odb` and routed `6_final.odb` are bit for bit those of the working
+build. `make signoff` at commit 280dc1a (whose changes leave every stage's
+inputs as they were, so every stage was kept) gave SIGNOFF PASS for the
+tile, and the scan shift (4 chains), four-state reset and Vt mix (RVT 82.3%)
+checks pass on its netlist; the top's sign-off was still running when this
+was written. The release record will be `runs/release_1_0.rst`.
 
 ## Targets and results
 
@@ -77,19 +78,9 @@ handoff` builds both levels' views from the ECO database; the views of
 figures at SS, TT and FF (run record `sce_top_handoff`), and have not been
 built again from `sce_top_eco_6`. Open at the top: setup, hold, clock and
 signal slew, flat timing, the parasitics of the scan output repeaters (and
-with them `power` and `ir`), and the release run. The order of work is in
-the run record `sce_top_eco_6` (Next).
-
-`make signoff` has not yet been run end to end from a clean checkout, but
-the builds of the last two sessions started from an empty build folder: the
-tile with `make tile-final`, the top with `make top-cts`, `make top-route`
-and `make top-eco`, each stage kept or redone by the content of its inputs
-(`scripts/orfs_stamped.py`, which hashes a GDS without its dates). A clean
-clone of commit b3c55aa with an empty build folder then rebuilt the tile to
-the same netlist, DEF and views as the working build (`make tile-final`, 8
-threads), and the top to global route with the same `5_1_grt.odb` (`make
-top-grt`), so those stages repeat exactly; its route, ECO and sign-off, the
-release run proper, are still to run (run record `sce_top_eco_6`, Next).
+with them `power` and `ir`; their names are fixed in the release run's ECO),
+and the end of the release run. The order of work is in the run record
+`sce_top_fix` (Next).
 
 ## RTL freeze
 
