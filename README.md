@@ -38,8 +38,12 @@ ECO: the tile's netlist, DEF and views, the top's `5_1_grt.odb`,
 build. `make signoff` at commit 280dc1a (whose changes leave every stage's
 inputs as they were, so every stage was kept) gave SIGNOFF PASS for the
 tile, and the scan shift (4 chains), four-state reset and Vt mix (RVT 82.3%)
-checks pass on its netlist; the top's sign-off was still running when this
-was written. The release record will be `runs/release_1_0.rst`.
+checks pass on its netlist. The top's sign-off, still running when this was
+written (DRC and levels to come), reads the same timing as run
+`sce_top_eco_6` (setup -83.4 ps, hold -23.3 ps at FF, clock slew 61.9 ps at
+TT, 158 slew pins with the scan output repeaters now extracted), and now
+passes `parasitics`, `power` and `ir` (VDD 1.32%, VSS 1.12%), whose pending
+rows go. The release record will be `runs/release_1_0.rst`.
 
 ## Targets and results
 
