@@ -7,7 +7,7 @@ TILE_FINAL = $(TILE_RESULTS)/6_final
 # sce_top_fix).
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 
-.PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing
+.PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top
 
 # The tile's sign-off runs beside the top's build, which needs only the tile's views and GDS.
 TILE_SIGNOFF_CORES ?= 3
@@ -20,8 +20,12 @@ tile-final:
 	$(TILE_STAMPED) finish
 	$(MAKE) --no-print-directory tile-views
 
+# A level's own checks run whatever signoff's verdict, and the target then fails with that verdict.
 signoff-tile: tile-final
-	signoff run signoff/sce_tile.toml -j $(TILE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_tile
+	status=0; signoff run signoff/sce_tile.toml -j $(TILE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_tile || status=$$?; \
+	$(MAKE) --no-print-directory checks-tile && exit $$status
+
+checks-tile:
 	scripts/scan_shift.sh $(TILE_FINAL).v
 	scripts/reset_x_check.sh --tile $(TILE_FINAL).v
 	VT_DESIGN=$(TILE_FINAL).odb openroad -no_splash -exit scripts/vt_mix.tcl
@@ -31,11 +35,13 @@ top-final: tile-final
 	$(MAKE) --no-print-directory top-eco
 
 signoff-top: top-final
-	signoff run signoff/sce_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_top
+	status=0; signoff run signoff/sce_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_top || status=$$?; \
+	$(MAKE) --no-print-directory -k checks-top flat-timing && exit $$status
+
+checks-top:
 	scripts/scan_shift.sh $(TOP_FINAL).v $(TILE_FINAL).v
 	scripts/reset_x_check.sh $(TOP_FINAL).v $(TILE_FINAL).v
 	VT_DESIGN=$(TOP_FINAL).odb VT_LIBS=$(VIEWS)/sce_tile_tt.lib openroad -no_splash -exit scripts/vt_mix.tcl
-	$(MAKE) --no-print-directory flat-timing
 
 # Flat timing of the top with every tile expanded, both modes at SS and FF
 FLAT_JOBS ?= 2
