@@ -7,14 +7,14 @@ TILE_FINAL = $(TILE_RESULTS)/6_final
 # sce_top_fix).
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 
-.PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top
+.PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top signoff-top-run
 
 # The tile's sign-off runs beside the top's build, which needs only the tile's views and GDS.
 TILE_SIGNOFF_CORES ?= 3
 signoff:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory -j2 signoff-tile top-final
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-top-run
 
 tile-final:
 	$(TILE_STAMPED) finish
@@ -34,7 +34,13 @@ top-final: tile-final
 	$(TOP_STAMPED) finish
 	$(MAKE) --no-print-directory top-eco
 
+# The top's sign-off runs without making tile-final again: ORFS merges the tile's GDS again on every
+# call, with new dates in it, and the top's levels check then finds no tile run on that GDS (the
+# release run's first top sign-off).
 signoff-top: top-final
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-top-run:
 	status=0; signoff run signoff/sce_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/sce_top || status=$$?; \
 	$(MAKE) --no-print-directory -k checks-top flat-timing && exit $$status
 

@@ -133,9 +133,14 @@ Next
    of detailed route as for the ECO) on the release run's ECO database, and
    read its final report against the figures above: a full reroute moves
    every net, so whether the stage's -6.6 ps and +1.5 ps survive it decides
-   whether it joins ``make signoff``. A run at 8 threads was started at
-   18:00 on 2026-12-23 beside the release run's sign-off and was not
-   expected to end within the session.
+   whether it joins ``make signoff``. A run of commit 4af7004 at 8 threads on the release run's ECO database
+   (``TOP_ECO_RESULTS`` pointed at the clone's) repaired as the trials did,
+   with the single-load clock repeaters now in it (9 clock nets split or
+   repeated, 72 signal repeaters): setup -6.6 ps, hold +1.5 ps and no slew
+   miss by its own timing, 1,738 new or resized cells and 67,362 nets
+   stripped. It was stopped in its route's 0th iteration at 18:36, since it
+   could not end within the session, to give the release run's hand-off the
+   cores.
 2. If the reroute moves the figures again, bring the stage's wires closer to
    its estimates before the route rather than after: the nets of the changed
    cells are the ones that move most, so route them first and keep the rest

@@ -49,21 +49,21 @@ rows go. The release record will be `runs/release_1_0.rst`.
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`) | open: -83.4 ps on 140 endpoints, `signoff` (`sce_top_eco_6`); -170.4 ps in `sce_top_eco_5` |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -23.3 ps on 145 endpoints, `signoff` (`sce_top_eco_6`); -21.0 ps in `sce_top_eco_5` |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.5 ps at SS on 5 endpoints, `signoff` (`sce_top_eco_6`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -83.4 ps on 140 endpoints, `signoff` (release run, as `sce_top_eco_6`); -6.6 ps on 9 by the fix stage's own timing before its route (`sce_top_fix`) |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -23.3 ps on 145 endpoints, `signoff` (release run); +1.5 ps by the fix stage's own timing (`sce_top_fix`) |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.5 ps at SS on 5 endpoints, `signoff` (release run) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | met in `signoff` (`sce_top_eco_6`, port registers re-clocked in the ECO); 90 ps at SS and 61 ps at FF in `sce_top_eco_5` |
-| Clock slew at TT | 60 ps | met in `signoff` | open: 61.9 ps on 1 encoder pin, `signoff` (`sce_top_eco_6`) |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | met in `signoff` (release run and `sce_top_eco_6`, port registers re-clocked in the ECO); 90 ps at SS and 61 ps at FF in `sce_top_eco_5` |
+| Clock slew at TT | 60 ps | met in `signoff` | open: 61.9 ps on 1 encoder pin, `signoff` (release run) |
 | Flat timing across the hierarchy | clean | | open: ECO database of `sce_top_eco_6`, setup -71.4 ps at SS on 105 endpoints, hold -7.5 ps at SS and -23.3 ps at FF; the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (`sce_tile_reset`) | own cells after the ECO: RVT 91.0%, SLVT 1.1% (`sce_top_eco_5`); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (`sce_top_route_5`) |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (`sce_tile_reset`) | own cells 83.0 uW before, 28.6 uW after, routed before the ECO (`sce_top_route_5`); 33.6 uW after the ECO's 10,988 hold buffers (`sce_top_eco_5`); whole macro about 3,153 uW (estimate: 90% is the SRAMs' typical figure) |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the ECO and recovery: RVT 91.2%, SLVT 0.7% (release run hand-off); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
+| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (`sce_top_eco_5`; estimate: SRAM power from the specification) |
+| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (release run; estimate: SRAM power from the specification) |
 | DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_eco_6`, as in `sce_top_eco_5`); M7.W.2 is gone; LVS passes |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
