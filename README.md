@@ -14,11 +14,11 @@ an L-shaped outline.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS, last in the
 release run (below) from a clean clone with an empty build folder (27
-passed). The top gives SIGNOFF FAIL: on the ECO database of run
-`sce_top_eco_6` (commit 8702ef7) with 21 passed, setup missed by 83.4 ps at
-SS on 140 endpoints (stream inputs through up to eleven hold buffers), hold
-by 23.3 ps at FF on 145 (output list scan paths), 152 pins missed the slew
-limit and one clock pin read 61.9 ps at TT. The cause of most of it is that
+passed). The top gives SIGNOFF FAIL: in the release run as on the ECO
+database of run `sce_top_eco_6` (commit 8702ef7), setup missed by 83.4 ps at
+SS on 140 endpoints (stream inputs through up to ten hold buffers), hold
+by 23.3 ps at FF on 145 (output list scan paths), 158 pins missed the slew
+limit (152 in `sce_top_eco_6`) and one clock pin read 61.9 ps at TT. The cause of most of it is that
 the ECO repairs on estimates and then routes every net again, which moves
 the figures (its own timing read -5.1 ps setup and 16 slew pins before that
 route). A fix stage after the ECO (`make top-fix`, `flow/sce_top/fix.tcl`)
@@ -31,19 +31,33 @@ the ECO's had, so it now routes every net again and is not yet part of
 `signoff/pending`. Figures name the run in `runs/` that made them, and
 figures that rest on the SRAMs' typical-only views are estimates.
 
-**Release run (in progress).** A clone of commit 5e07b28 with an empty
-build folder rebuilt the tile and the top through route, final report and
-ECO: the tile's netlist, DEF and views, the top's `5_1_grt.odb`,
-`5_route.odb` and routed `6_final.odb` are bit for bit those of the working
-build. `make signoff` at commit 280dc1a (whose changes leave every stage's
-inputs as they were, so every stage was kept) gave SIGNOFF PASS for the
-tile, and the scan shift (4 chains), four-state reset and Vt mix (RVT 82.3%)
-checks pass on its netlist. The top's sign-off, still running when this was
-written (DRC and levels to come), reads the same timing as run
-`sce_top_eco_6` (setup -83.4 ps, hold -23.3 ps at FF, clock slew 61.9 ps at
-TT, 158 slew pins with the scan output repeaters now extracted), and now
-passes `parasitics`, `power` and `ir` (VDD 1.32%, VSS 1.12%), whose pending
-rows go. The release record will be `runs/release_1_0.rst`.
+**Release run.** A clone of commit 5e07b28 with an empty build folder
+rebuilt the tile and the top through route, final report and ECO: the
+tile's netlist, DEF and views, the top's `5_1_grt.odb`, `5_route.odb` and
+routed `6_final.odb` are bit for bit those of the working build. `make
+signoff` at commit 280dc1a (whose changes leave every stage's inputs as they
+were, so every stage was kept) gave:
+
+- `sce_tile`: SIGNOFF PASS, 27 passed; scan shift (4 chains), four-state
+  reset and Vt mix (RVT 82.3%) pass on its netlist.
+- `sce_top`: SIGNOFF FAIL, 22 passed; open: slack (setup -83.4 ps at SS on
+  140 endpoints, hold -23.3 ps at FF on 145), electrical (158 slew pins),
+  clocks (61.9 ps at TT on one pin); failed: `parasitics`, `power` and `ir`
+  only on their pending rows, which the fixed repeater names made stale (IR
+  VDD 1.32%, VSS 1.12%; rows removed at commit 2d77c67), and `levels`,
+  because `make signoff` made `tile-final` again before the top's sign-off,
+  and ORFS merged the tile's GDS anew with new dates after the tile's run had
+  judged it (fixed at commit a58fcde; the tile was signed off again on the
+  present GDS). DRC passes on its 658 judged windows, LVS and routing pass.
+- The recipe stopped after the top's verdict, before the top's own checks
+  and flat timing (fixed at commit ebdbd51, which runs them whatever the
+  verdict); they were run in the clone after it (run record `release_1_0`).
+- `make handoff handoff-readback` built both levels' views from the release
+  databases with sign-off's SPEF, and the top's Liberty read back within
+  0.32 ps of the routed top on all 916 port figures at SS, TT and FF.
+
+So the release is built and repeatable, and the design is not signed off.
+The record is `runs/release_1_0.rst`.
 
 ## Targets and results
 
