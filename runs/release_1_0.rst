@@ -96,3 +96,46 @@ VDD 1.32% and VSS 1.12%. The rows went at commit 2d77c67, after the run.
 ``equiv``, ``coverage``, ``crossings``, ``grid``, ``gatesim``, ``corners``,
 ``macros``, ``exceptions``, ``constrained``, ``sdc``, ``mutants``, ``rtl``
 and ``lvs`` pass.
+
+The run ended (DRC 71 minutes at 8 jobs)::
+
+   PASS  drc          3 of 3 items passed, 4260 s
+           note: the deck ran on 658 of the die's 3290 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sce_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL sce_top (not signed off): 22 passed; failed: power, ir, parasitics, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` failed on the make recipe, not on the layout: ``make signoff``
+called ``signoff-top``, whose prerequisite ``top-final`` made ``tile-final``
+once more, and ORFS ran the tile's GDS merge again on that call (the
+``klayout`` merge lines of the log), so the tile's GDS was written at 18:06
+with new dates, one minute after the tile's sign-off had judged it (its
+``report.json`` holds the earlier file's hash). Commit a58fcde has ``make
+signoff`` run the top's sign-off without making ``tile-final`` again. The
+tile was then signed off again in the clone on the present GDS, for the
+top's levels check.
+
+The recipe also stopped on the top's failing verdict, before the top's own
+checks and flat timing; commit ebdbd51 runs each level's checks and flat
+timing whatever the verdict, and fails the target with it after. In the
+clone, ``make -k checks-top flat-timing`` at that commit ran them on the
+release databases (results below).
+
+Hand-off
+========
+
+``make handoff handoff-readback`` in the clone at commit 280dc1a (18:36 to
+19:00), from the ECO database and sign-off's SPEF: GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC of both modes, timing reports of each mode and
+corner, and the Vt records of both levels. The read-back::
+
+   view_readback: PASS, 916 figures compared, 0 beyond 1.0 ps or unmatched   (SS, TT and FF each)
+
+with the largest difference 0.32 ps (setup at ``scan_in[18]``). The Vt
+records: the top's own cells RVT 91.2%, LVT 8.1%, SLVT 0.7% after recovery
+(90.5 / 8.7 / 0.7% before, on ``6_1_fill``), 30.50 uW at TT in standard
+cells (31.16 uW before) and 2,835.80 uW in the SRAMs (typical views, an
+estimate); the tile RVT 82.3%, SLVT 3.8%, 17.74 uW (62.3%, 23.8%, 72.48 uW
+before). With 16 tiles the macro leaks about 3,150 uW at TT after recovery,
+an estimate since 90% of it is the SRAMs' typical figure. The top's SS
+timing report reads setup -83.4 ps, as sign-off does.
