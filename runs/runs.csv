@@ -55,3 +55,5 @@ sce_top_eco_6_trial2,top,eco,9e0c2f3,-94.4,,0.3,,,,trial (TOP_ECO_TRIAL=1) of un
 sce_top_eco_6,top,eco,8702ef7,-5.1,0,0.3,,,,ECO repair by its own timing: receiver +22.4/+3.5 ps and output port registers +34.2/+21.1 ps from the register mean at SS/FF; flags -23.6/+15.2; 384 flow hold buffers removed and 1692 added; 46 scan output repeaters; 16 slew nets left; route started (no sign-off yet)
 sce_top_fix_trial1,top,fix,ee414ef,-15.5,-50.5,1.1,,,,fix stage by its own timing on the ECO database of sce_top_eco_6 (no route): 95 surplus hold buffers removed; 60 repeaters on long slow nets; 59 hold buffers; 37 slow clock pins left
 sce_top_fix_trial2,top,fix,ee414ef,-6.6,-33.8,1.5,,,,as trial1 with 4 slow clock nets split: 950 hold buffers; 5 slew pins left; its incremental route stopped on DRT-1231 in the 2nd optimization iteration (no database)
+release_1_0_tile,tile,6_final,280dc1a,10.1,0,5.4,,0,7096,clean clone with an empty build folder; make signoff; SIGNOFF PASS 27 passed; scan shift and reset pass; RVT 82.3% SLVT 3.8%; identical to the working build
+release_1_0_top,top,eco,280dc1a,-83.4,,-23.3,,0,325762,clean clone; route and ECO bit for bit as the working build; SIGNOFF FAIL 22 passed (open slack electrical clocks; parasitics power ir on stale pending rows; levels on the tile GDS merged again); hand-off read back within 0.32 ps
