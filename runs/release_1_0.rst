@@ -139,3 +139,48 @@ estimate); the tile RVT 82.3%, SLVT 3.8%, 17.74 uW (62.3%, 23.8%, 72.48 uW
 before). With 16 tiles the macro leaks about 3,150 uW at TT after recovery,
 an estimate since 90% of it is the SRAMs' typical figure. The top's SS
 timing report reads setup -83.4 ps, as sign-off does.
+
+Checks after the verdict
+========================
+
+In the clone at commit ebdbd51 (``make -k checks-top flat-timing``, with
+``make flat-timing FLAT_JOBS=4`` beside it; the second flat timing was
+stopped once the first had ended):
+
+- ``scan_shift: PASS`` on all 36 chains of the top's netlist with the
+  tile's, 128 bits each.
+- ``reset_x_check: PASS (top)``: every control output is known after reset
+  with the inputs at x and at random values.
+- Vt mix of the top's own cells: RVT 91.2%, SLVT 0.7%, 30.50 uW at TT.
+- Flat timing with sign-off's SPEF of both levels::
+
+     flat_timing: FAIL func SS: setup WNS -71.4 ps on 105 endpoints; hold WNS -7.5 ps on 5 endpoints
+     flat_timing: FAIL shift SS: hold WNS -7.5 ps on 5 endpoints
+     flat_timing: FAIL func FF: hold WNS -23.3 ps on 176 endpoints
+     flat_timing: FAIL shift FF: hold WNS -23.3 ps on 176 endpoints
+
+The tile, signed off again in the clone on its present GDS (``signoff run
+signoff/sce_tile.toml -j 8 --record``, 19:57 to 20:15)::
+
+   SIGNOFF PASS sce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and the top's levels check on its own (``signoff run signoff/sce_top.toml
+--only levels``, its own ``--out``)::
+
+   PASS  levels       1 of 1 items passed, 11 s
+
+So of the top's failed checks, ``levels``, ``parasitics``, ``power`` and
+``ir`` now pass or lose their stale rows; ``slack``, ``electrical`` and
+``clocks`` stay open, with flat timing, and the design is not signed off.
+``runs/signoff.csv`` takes the run's figures (one new: the top's power,
+123.2 mW, an estimate resting on the SRAMs' and tiles' figures).
+
+Next
+====
+
+1. Route the fix stage in full on this ECO database (``make top-fix``, run
+   record ``sce_top_fix``) and judge it with ``signoff``; if it holds, put it
+   into ``make signoff``.
+2. Run ``make signoff`` in a fresh clone at the final commit once more, now
+   that its recipe keeps the tile's GDS and runs the checks after the
+   verdict.

@@ -21,6 +21,7 @@ sce_top,exceptions,6
 sce_top,hold_slack_ns,-0.023342
 sce_top,max_delays_ns,10.943
 sce_top,period_ns,0.943
+sce_top,power_mw,123.236
 sce_top,setup_slack_ns,-0.083389
 sce_top,synth_cells,31440
 sce_top,timed_endpoints,48140

@@ -51,7 +51,11 @@ were, so every stage was kept) gave:
   present GDS). DRC passes on its 658 judged windows, LVS and routing pass.
 - The recipe stopped after the top's verdict, before the top's own checks
   and flat timing (fixed at commit ebdbd51, which runs them whatever the
-  verdict); they were run in the clone after it (run record `release_1_0`).
+  verdict). Run in the clone after it: scan shift passes on all 36 chains,
+  the four-state reset check passes, Vt mix RVT 91.2% and SLVT 0.7%, and flat
+  timing fails (setup -71.4 ps at SS, hold -23.3 ps at FF). The tile signed
+  off again on its present GDS gives SIGNOFF PASS, and the top's `levels`
+  check then passes on its own (`--only levels`).
 - `make handoff handoff-readback` built both levels' views from the release
   databases with sign-off's SPEF, and the top's Liberty read back within
   0.32 ps of the routed top on all 916 port figures at SS, TT and FF.
@@ -69,7 +73,7 @@ The record is `runs/release_1_0.rst`.
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
 | Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | met in `signoff` (release run and `sce_top_eco_6`, port registers re-clocked in the ECO); 90 ps at SS and 61 ps at FF in `sce_top_eco_5` |
 | Clock slew at TT | 60 ps | met in `signoff` | open: 61.9 ps on 1 encoder pin, `signoff` (release run) |
-| Flat timing across the hierarchy | clean | | open: ECO database of `sce_top_eco_6`, setup -71.4 ps at SS on 105 endpoints, hold -7.5 ps at SS and -23.3 ps at FF; the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Flat timing across the hierarchy | clean | | open: release run, setup -71.4 ps at SS on 105 endpoints, hold -7.5 ps at SS and -23.3 ps at FF (176 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the ECO and recovery: RVT 91.2%, SLVT 0.7% (release run hand-off); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
@@ -78,9 +82,9 @@ The record is `runs/release_1_0.rst`.
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (release run; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_eco_6`, as in `sce_top_eco_5`); M7.W.2 is gone; LVS passes |
-| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the ECO netlist (`sce_top_eco_5`) |
-| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the ECO netlist (`sce_top_eco_5`) |
+| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (release run, as in `sce_top_eco_6`); M7.W.2 is gone; LVS passes |
+| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the release run's ECO netlist |
+| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the release run's ECO netlist |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
