@@ -97,11 +97,12 @@ passing run, DRC on the judged windows, LVS and routing. Static IR drop
 passed on the database of `sce_top_eco_5` (VDD 1.32%, VSS 1.12%). `make
 handoff` builds both levels' views from the ECO database; the views of
 `sce_top_eco_5` read back within 0.40 ps of the routed top on all 916 port
-figures at SS, TT and FF (run record `sce_top_handoff`), and have not been
-built again from `sce_top_eco_6`. Open at the top: setup, hold, clock and
-signal slew, flat timing, the parasitics of the scan output repeaters (and
-with them `power` and `ir`; their names are fixed in the release run's ECO),
-and the end of the release run. The order of work is in the run record
+figures at SS, TT and FF (run record `sce_top_handoff`); built again in the
+release run from its ECO database, they read back within 0.32 ps (run
+record `release_1_0`). Open at the top: setup, hold, clock and
+signal slew and flat timing; the release run passed `parasitics`, `power`
+and `ir` with the scan output repeaters' names fixed, and its top `levels`
+check passed once the tile was signed off again on its present GDS. The order of work is in the run record
 `sce_top_fix` (Next).
 
 ## RTL freeze
