@@ -27,7 +27,7 @@ top-fix``), which ``make signoff`` does not run, and records; no input of a
 stage that ``make signoff`` runs changed, so every stage was kept by the
 content of its inputs. Two earlier ``make signoff`` starts (commits ee414ef and
 7f9f976, which ran the fix stage) were stopped: the first on the stamp
-script's list of flow files, the second by hand once the fix stage's
+script's list of flow files, the second once the fix stage's
 incremental route had stopped on DRT-1231 in the working build (run record
 ``sce_top_fix``).
 
