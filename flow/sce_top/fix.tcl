@@ -43,6 +43,7 @@ fix_report "routed ECO database"
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir port_clock.tcl]
 source [file join $flow_dir clock_leaves.tcl]
+source [file join $flow_dir route_prep.tcl]
 
 namespace eval ::fix {
   variable slow_clock_nets {}
@@ -481,15 +482,28 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 999 "Fix routes [dict size $touched] nets again."
+# Kept nets whose wire ends on one of their pins away from its access point are routed again too
+# (route_prep.tcl), or the incremental route can stop on DRT-1231.
+if {!$::env(TOP_FIX_FULL_ROUTE)} {
+  set kept {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact [list POWER GROUND] [$net getSigType]] < 0 &&
+        [$net getWire] ne "NULL"} {
+      lappend kept $net
+    }
+  }
+  set split [::route_prep::split_pin_nets $kept]
+  foreach net $split {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 954 "[llength $split] of [llength $kept] kept nets end on a pin away from its access point and are routed again."
+}
 global_route -end_incremental
 file mkdir $::env(REPORTS_DIR)
 
-# With TOP_FIX_FULL_ROUTE = 1 every signal net loses its wires and keeps its guide, as in the ECO.
-# The incremental route of the first trial (2,660 nets) stopped in its second optimization iteration
-# on DRT-1231 at the D pin of an unchanged flop (u_encoder/g_buffer[1].g_word[0].chunk[184]), as the
-# ECO's incremental routes had at scan enable pins: this router does not compute pin access again
-# for unchanged cells whose neighbours changed.
-if {$::env(TOP_FIX_FULL_ROUTE)} {
+# Every signal net loses its wires and keeps its guide, as in the ECO
+proc ::fix::strip_all_wires {} {
+  set block [ord::get_db_block]
   set stripped 0
   set unguided 0
   foreach net [$block getNets] {
@@ -511,6 +525,14 @@ if {$::env(TOP_FIX_FULL_ROUTE)} {
   }
 }
 
+# The incremental route (TOP_FIX_FULL_ROUTE = 0) keeps the wires of the nets that the fix did not
+# change. Its first tries on the top stopped on DRT-1231 at pins of unchanged cells (the D pin of
+# u_encoder/g_buffer[1].g_word[0].chunk[184], scan enable pins in the ECO). On the routed tile, an
+# incremental route after 118 inserted buffers stopped the same way at 3, 4 and 8 threads, with and
+# without leakage recovery after the tile's route; with the nets of route_prep.tcl stripped as
+# well it routed to no violation (run record sce_top_fix_route). Should it stop on DRT-1231 all the
+# same, every signal net is routed again from its guide in the same session, which on the tile
+# routed to no violation after such a stop.
 set route_args [list -output_drc $::env(REPORTS_DIR)/fix_route_drc.rpt -verbose 1]
 foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
     VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
@@ -519,7 +541,18 @@ foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin
     lappend route_args $flag $::env($var)
   }
 }
-detailed_route {*}$route_args
+if {$::env(TOP_FIX_FULL_ROUTE)} {
+  ::fix::strip_all_wires
+}
+set status [catch {detailed_route {*}$route_args} message]
+if {$status} {
+  if {$::env(TOP_FIX_FULL_ROUTE) || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  utl::warn FLW 955 "The incremental route stopped ($message); every signal net is routed again."
+  ::fix::strip_all_wires
+  detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
   error "fix route left nets unrouted"
 }

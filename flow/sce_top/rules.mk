@@ -104,7 +104,7 @@ top-eco-run:
 TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/sce_top/fix
 TOP_FIX_STAMP = $(TOP_WORK)/stamp_fix.md5
 TOP_FIX_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
-	flow/sce_top/fix.tcl flow/sce_top/port_clock.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl \
+	flow/sce_top/fix.tcl flow/sce_top/route_prep.tcl flow/sce_top/port_clock.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl \
 	flow/leakage_recovery.tcl flow/sce_top/rules.mk \
 	$(sort $(wildcard constraints/sce_top_*.sdc))
 # Hold slack (ps, at every scene) that a surplus hold buffer's paths keep after it goes, and the
@@ -117,8 +117,9 @@ export TOP_FIX_REPEATER = BUFx6f_ASAP7_75t_R
 # Margins (ps) of the repair, for the nets routed again
 export TOP_FIX_HOLD_MARGIN = 3
 export TOP_FIX_SETUP_MARGIN = 3
-# Every signal net is routed again from its guide (see fix.tcl)
-export TOP_FIX_FULL_ROUTE = 1
+# Only the nets that the fix changes, and kept nets whose wire ends on a pin away from its access
+# point, are routed again; 1 routes every signal net again from its guide (see fix.tcl)
+export TOP_FIX_FULL_ROUTE = 0
 .PHONY: top-fix top-fix-run
 top-fix: top-eco
 	@stamp=$$(scripts/content_hash.py $(TOP_FIX_INPUTS)) && \
