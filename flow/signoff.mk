@@ -3,8 +3,9 @@
 SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
 # The top's final database is the ECO variant's (flow/sce_top/rules.mk). The fix stage after it
-# (make top-fix) is not yet part of the build: its incremental route stopped on DRT-1231 (run record
-# sce_top_fix).
+# (make top-fix) is not yet part of the build: its first incremental route stopped on DRT-1231 (run
+# record sce_top_fix), and its route with the remedy of run record sce_top_fix_route has yet to
+# complete on the top.
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 
 .PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top signoff-top-run

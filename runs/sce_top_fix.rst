@@ -151,3 +151,15 @@ Next
    so the receiver and output list want a clock that sits later at SS and
    earlier at FF than the mean, which the ECO's port branches aim at but
    miss by up to 27 ps after routing (above).
+
+Since then
+==========
+
+The cause of DRT-1231 was found on the routed tile (run record
+``sce_top_fix_route``): wires cut at a worker's edge on a pin's shape. The
+fix stage now strips those nets as well and routes incrementally
+(``TOP_FIX_FULL_ROUTE = 0``), with a full reroute in the same session if the
+route stops all the same; items 1 and 2 above then become one run of
+``make top-fix``. On the top's routed database of the route stage, the check
+lists 19,144 of 59,778 wired signal nets (11 seconds), so such a route still
+routes about a third of the nets again.

@@ -25,9 +25,15 @@ route). A fix stage after the ECO (`make top-fix`, `flow/sce_top/fix.tcl`)
 repairs on the ECO route's own parasitics: it takes surplus hold buffers off
 the failing setup paths, repeats long slow nets and splits slow clock nets,
 and its own timing then reads setup -6.6 ps, hold +1.5 ps and no slew miss
-(run record `sce_top_fix`). Its incremental route stopped on DRT-1231, as
-the ECO's had, so it now routes every net again and is not yet part of
-`make signoff`; its first full route is the next step. Every miss stands in
+(run record `sce_top_fix`). Its first incremental route stopped on
+DRT-1231, as the ECO's had. The cause was found on the routed tile: a wire
+that the first route cut at a worker's edge keeps a truncated end on its
+pin a few nanometres from the access point, and a worker of the next route
+whose edge falls between the two finds the pin without an access point. The
+fix stage now strips such nets too (`flow/sce_top/route_prep.tcl`) and
+routes incrementally, with a full reroute in the same session as fallback
+(run record `sce_top_fix_route`). That route has not yet completed on the
+top, and the stage is not yet part of `make signoff`. Every miss stands in
 `signoff/pending`. Figures name the run in `runs/` that made them, and
 figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -61,7 +67,12 @@ were, so every stage was kept) gave:
   0.32 ps of the routed top on all 916 port figures at SS, TT and FF.
 
 So the release is built and repeatable, and the design is not signed off.
-The record is `runs/release_1_0.rst`.
+The record is `runs/release_1_0.rst`. The build machine was replaced after
+it, and a rebuild from an empty build folder at commit 6f54aa3 gave the same
+again: the tile's SIGNOFF PASS (27 passed, `signoff` 1.6d, figures in
+`runs/signoff.csv` unchanged, own checks pass), and the top's `5_1_grt.odb`
+and routed `6_final.odb` with the release run's sha1 sums, with the ECO
+repeating its log line for line.
 
 ## Targets and results
 
