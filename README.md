@@ -71,8 +71,9 @@ The record is `runs/release_1_0.rst`. The build machine was replaced after
 it, and a rebuild from an empty build folder at commit 6f54aa3 gave the same
 again: the tile's SIGNOFF PASS (27 passed, `signoff` 1.6d, figures in
 `runs/signoff.csv` unchanged, own checks pass), and the top's `5_1_grt.odb`
-and routed `6_final.odb` with the release run's sha1 sums, with the ECO
-repeating its log line for line.
+and routed `6_final.odb` with the release run's sha1 sums; the ECO's repair
+gave the release run's counts again (9,889 new or resized cells, 51,486
+signal nets routed again).
 
 ## Targets and results
 
