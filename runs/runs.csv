@@ -58,3 +58,5 @@ sce_top_fix_trial2,top,fix,ee414ef,-6.6,-33.8,1.5,,,,as trial1 with 4 slow clock
 release_1_0_tile,tile,6_final,280dc1a,10.1,0,5.4,,0,7096,clean clone with an empty build folder; make signoff; SIGNOFF PASS 27 passed; scan shift and reset pass; RVT 82.3% SLVT 3.8%; identical to the working build
 release_1_0_top,top,eco,280dc1a,-83.4,,-23.3,,0,325762,clean clone; route and ECO bit for bit as the working build; SIGNOFF FAIL 22 passed (open slack electrical clocks; parasitics power ir on stale pending rows; levels on the tile GDS merged again); hand-off read back within 0.32 ps
 sce_tile_route_probe,tile,probe,6f54aa3,,,,,0,,scratch incremental routes of the routed tile with 118 inserted buffers: DRT-1231 at 3 and 8 threads with and without recovery; no violation with the nets that end on a pin away from its access point stripped too (route_prep.tcl); full reroute in the same session after the stop also clean
+rebuild_3_top,top,eco,6f54aa3,-78.6,,-23.3,0,,,top rebuilt from an empty build folder on a replaced machine (12 threads): 5_1_grt.odb and routed 6_final.odb with the release sha1 sums; ECO final report setup -78.60 ps hold -23.34 ps 158 slew as in the release run
+rebuild_3_tile,tile,signoff,6f54aa3,10.1,0,5.4,0,0,7096,tile rebuilt from an empty build folder on a replaced machine (make tile-final at 8 threads; 45 minutes to views); SIGNOFF PASS 27 checks with signoff 1.6d; signoff.csv unchanged; own checks pass
