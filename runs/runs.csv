@@ -60,3 +60,4 @@ release_1_0_top,top,eco,280dc1a,-83.4,,-23.3,,0,325762,clean clone; route and EC
 sce_tile_route_probe,tile,probe,6f54aa3,,,,,0,,scratch incremental routes of the routed tile with 118 inserted buffers: DRT-1231 at 3 and 8 threads with and without recovery; no violation with the nets that end on a pin away from its access point stripped too (route_prep.tcl); full reroute in the same session after the stop also clean
 rebuild_3_top,top,eco,6f54aa3,-78.6,,-23.3,0,,,top rebuilt from an empty build folder on a replaced machine (12 threads): 5_1_grt.odb and routed 6_final.odb with the release sha1 sums; ECO final report setup -78.60 ps hold -23.34 ps 158 slew as in the release run
 rebuild_3_tile,tile,signoff,6f54aa3,10.1,0,5.4,0,0,7096,tile rebuilt from an empty build folder on a replaced machine (make tile-final at 8 threads; 45 minutes to views); SIGNOFF PASS 27 checks with signoff 1.6d; signoff.csv unchanged; own checks pass
+sce_top_fix_route_1,top,fix,9ade003,-6.6,,1.5,,,,fix stage on the rebuilt ECO database: repair as the trials; 3362 changed and 18386 split-pin nets stripped; incremental route passed its 2nd iteration (958 violations) with no DRT-1231; session ended in the 3rd; no final report

@@ -73,3 +73,28 @@ still routes every net from the start.
 
 This is one set of edits on one block. That it holds on the top is shown
 only by the fix stage's run there.
+
+First run on the top
+====================
+
+``make top-fix TOP_CORES=12`` at commit 9ade003, on the ECO database of this
+rebuild, whose final report read setup -78.60 ps, hold -23.34 ps and 158 slew
+misses as in the release run. Its repair repeated the trials of run record
+``sce_top_fix``: setup -6.6 ps, hold +1.5 ps and no slew miss by its own
+timing, 1,738 new or resized cells. It stripped 3,362 changed nets and
+18,386 of 67,370 kept nets that the check listed. The incremental route then
+ran (12 threads, 18.7 to 21.7 GB)::
+
+   0th optimization iteration   13,227 violations   about 34 minutes
+   1st                           1,321
+   2nd                             958              no DRT-1231
+   3rd                          started 04:06
+
+The 2nd iteration, where every earlier incremental route of the top
+stopped, completed. The session ended before the route and the stage's
+final report did, so its timing after the route is not known. The figures
+of this section come from the stage's log. Next: run ``make top-fix`` to the
+end (the ECO is kept by its stamp), read the final report against -6.6 and
++1.5 ps, and if it holds, make the fix variant the top's final database in
+``flow/signoff.mk``, ``signoff/sce_top.toml``, the flat timing and the
+hand-off, then run ``make signoff``.

@@ -32,8 +32,10 @@ pin a few nanometres from the access point, and a worker of the next route
 whose edge falls between the two finds the pin without an access point. The
 fix stage now strips such nets too (`flow/sce_top/route_prep.tcl`) and
 routes incrementally, with a full reroute in the same session as fallback
-(run record `sce_top_fix_route`). That route has not yet completed on the
-top, and the stage is not yet part of `make signoff`. Every miss stands in
+(run record `sce_top_fix_route`). On the top that route passed
+the 2nd iteration where every earlier incremental route stopped, but had not
+ended when the build stopped, so its timing after the route is not known and
+the stage is not yet part of `make signoff`. Every miss stands in
 `signoff/pending`. Figures name the run in `runs/` that made them, and
 figures that rest on the SRAMs' typical-only views are estimates.
 
