@@ -128,6 +128,7 @@ build/sce_tile/sce_tile_routed.png: $(TILE_RESULTS)/6_final.gds flow/sce_tile/pi
 		klayout -zz -r flow/sce_tile/picture_routed.py > build/sce_tile/picture_routed.log 2>&1
 
 -include flow/sce_top/rules.mk
+-include flow/sce_top/close.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
