@@ -61,3 +61,6 @@ sce_tile_route_probe,tile,probe,6f54aa3,,,,,0,,scratch incremental routes of the
 rebuild_3_top,top,eco,6f54aa3,-78.6,,-23.3,0,,,top rebuilt from an empty build folder on a replaced machine (12 threads): 5_1_grt.odb and routed 6_final.odb with the release sha1 sums; ECO final report setup -78.60 ps hold -23.34 ps 158 slew as in the release run
 rebuild_3_tile,tile,signoff,6f54aa3,10.1,0,5.4,0,0,7096,tile rebuilt from an empty build folder on a replaced machine (make tile-final at 8 threads; 45 minutes to views); SIGNOFF PASS 27 checks with signoff 1.6d; signoff.csv unchanged; own checks pass
 sce_top_fix_route_1,top,fix,9ade003,-6.6,,1.5,,,,fix stage on the rebuilt ECO database: repair as the trials; 3362 changed and 18386 split-pin nets stripped; incremental route passed its 2nd iteration (958 violations) with no DRT-1231; session ended in the 3rd; no final report
+sce_top_close_trial,top,close,a2f6e44,-6.6,,1.5,,,,close stage's script by its own timing on the rebuilt ECO database (TOP_FIX_TRIAL=1; no route): one encoder register clock pin moved from a trunk net to a leaf buffer 5.3 um away; its two nets left out of the SPEF; fix repair as before (95 surplus hold buffers)
+sce_top_close_trial_keep0,top,close,a2f6e44,-6.0,,1.5,,,,as sce_top_close_trial (fix.tcl alone) with TOP_FIX_HOLD_KEEP=0: 96 surplus hold buffers removed; stream input endpoints still miss
+sce_top_close_trial_keep20,top,close,a2f6e44,3.0,,3.0,,,,as sce_top_close_trial (fix.tcl alone) with TOP_FIX_HOLD_KEEP=-20: 98 surplus hold buffers removed and 1288 hold buffers added (1287 in the fix stage); no slew miss; setup and hold met by its own timing
