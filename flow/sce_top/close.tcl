@@ -150,6 +150,31 @@ namespace eval ::close {
   }
 }
 
+# fix.tcl names the copies that split a clock net after the buffer they copy (BUFFER_split,
+# BUFFER_repeater and their nets). In a second pass such a name can stand already, where
+# odb::dbInst_create and odb::dbNet_create return NULL, so while fix.tcl runs they take the first
+# free name with a suffix _close_N instead.
+proc ::close::free_name {find name} {
+  set block [ord::get_db_block]
+  if {[$block $find $name] eq "NULL"} {
+    return $name
+  }
+  set index 1
+  while {[$block $find "${name}_close_$index"] ne "NULL"} {
+    incr index
+  }
+  utl::info FLW 985 "$name stands already; ${name}_close_$index instead."
+  return "${name}_close_$index"
+}
+rename odb::dbInst_create ::close::dbInst_create
+rename odb::dbNet_create ::close::dbNet_create
+proc odb::dbInst_create {block master name args} {
+  return [::close::dbInst_create $block $master [::close::free_name findInst $name] {*}$args]
+}
+proc odb::dbNet_create {block name args} {
+  return [::close::dbNet_create $block [::close::free_name findNet $name] {*}$args]
+}
+
 set ::close::moves [::close::trunk_sinks $::env(TOP_CLOSE_CLOCK_NEAR)]
 set close_nets {}
 foreach move $::close::moves {
@@ -162,4 +187,8 @@ set ::env(TOP_FIX_SPEF) $close_spef
 trace add execution global_route leave ::close::apply_moves
 source [file join [file dirname [info script]] fix.tcl]
 trace remove execution global_route leave ::close::apply_moves
+rename odb::dbInst_create {}
+rename odb::dbNet_create {}
+rename ::close::dbInst_create odb::dbInst_create
+rename ::close::dbNet_create odb::dbNet_create
 file delete $close_spef
