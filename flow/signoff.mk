@@ -2,11 +2,10 @@
 # project's own checks on its final netlist and database.
 SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
-# The top's final database is the ECO variant's (flow/sce_top/rules.mk). The fix stage after it
-# (make top-fix) is not yet part of the build: its first incremental route stopped on DRT-1231 (run
-# record sce_top_fix), and its route with the remedy of run record sce_top_fix_route has yet to
-# complete on the top.
-TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
+# The top's final database is the fix variant's: the ECO on the routed top and the fix stage on the
+# ECO's route (make top-eco and make top-fix, flow/sce_top/rules.mk). A second fix pass on the fix
+# route (make top-close, flow/sce_top/close.mk) is not part of it.
+TOP_FINAL = $(TOP_FIX_RESULTS)/6_final
 
 .PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top signoff-top-run
 
@@ -33,7 +32,7 @@ checks-tile:
 
 top-final: tile-final
 	$(TOP_STAMPED) finish
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-fix
 
 # The top's sign-off runs without making tile-final again: ORFS merges the tile's GDS again on every
 # call, with new dates in it, and the top's levels check then finds no tile run on that GDS (the

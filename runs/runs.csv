@@ -64,3 +64,4 @@ sce_top_fix_route_1,top,fix,9ade003,-6.6,,1.5,,,,fix stage on the rebuilt ECO da
 sce_top_close_trial,top,close,a2f6e44,-6.6,,1.5,,,,close stage's script by its own timing on the rebuilt ECO database (TOP_FIX_TRIAL=1; no route): one encoder register clock pin moved from a trunk net to a leaf buffer 5.3 um away; its two nets left out of the SPEF; fix repair as before (95 surplus hold buffers)
 sce_top_close_trial_keep0,top,close,a2f6e44,-6.0,,1.5,,,,as sce_top_close_trial (fix.tcl alone) with TOP_FIX_HOLD_KEEP=0: 96 surplus hold buffers removed; stream input endpoints still miss
 sce_top_close_trial_keep20,top,close,a2f6e44,3.0,,3.0,,,,as sce_top_close_trial (fix.tcl alone) with TOP_FIX_HOLD_KEEP=-20: 98 surplus hold buffers removed and 1288 hold buffers added (1287 in the fix stage); no slew miss; setup and hold met by its own timing
+sce_top_fix_route_2,top,fix,596eb68,-190.4,,-25.0,,0,,fix stage (first version) to the end of its route on the rebuilt ECO database: incremental route ended after 7 iterations with 0 violations and no DRT-1231; final report before recovery setup -190.41 hold -24.98 52 slew; setup misses in two encoder words through a repeater that took every load of its net and was legalized 65 um from its driver; stopped in the final report

@@ -1,15 +1,51 @@
-===================================================
-Top: second fix pass on the fix route (make top-close)
-===================================================
+=================================================================
+Top: closing the fix stage (its first route and its second version)
+=================================================================
 
-The fix stage (run record ``sce_top_fix_route``) repairs on the ECO route's
-parasitics and routes the nets it changes. By its own timing it left setup
-at -6.6 ps on seven stream input endpoints, and one register clock pin that
-it does not look at read 61.9 ps of clock slew at TT against 60. This record
-covers what the two misses come from and the stage that takes them on
-after the fix route: ``make top-close`` (``flow/sce_top/close.mk``,
-``flow/sce_top/close.tcl``), which runs ``fix.tcl`` again, unchanged, on the
-fix route's own extracted parasitics.
+The fix stage (``make top-fix``, ``flow/sce_top/fix.tcl``; run records
+``sce_top_fix`` and ``sce_top_fix_route``) repairs on the ECO route's
+parasitics and routes the nets it changes. This record covers its first
+complete run on the top, what that route showed, the misses that its repair
+had left by its own timing, and the second version of the stage that came
+of them.
+
+The first complete run
+======================
+
+``make top-fix TOP_CORES=12`` at commit 596eb68 (the stage of commit
+9ade003) on the rebuilt ECO database. The repair repeated the earlier runs
+exactly (setup -6.6 ps, hold +1.5 ps, no slew miss by its own timing; 95
+surplus hold buffers out, 72 repeaters, 9 clock nets split, 1,287 hold
+buffers, 1,738 cells legalized). 3,362 changed and 18,386 split-pin nets
+were routed again (12 threads, up to 22.3 GB)::
+
+   0th optimization iteration  13,227 violations
+   1st                          1,321
+   2nd                            958
+   3rd                             39
+   4th to 6th                   8, 6, 6
+   7th (stubborn tiles)             0     Complete detail routing, no DRT-1231
+
+So the incremental route with ``route_prep.tcl`` works on the top: for the
+first time an incremental route of the top ended, with no violation. Its
+final report, on its own extraction, read before leakage recovery::
+
+   leakage recovery before: setup WNS -190.41, hold WNS -24.98, slew violations 52
+
+A session of one corner on that database and extraction (function mode, SS)
+gave 107 setup endpoints under 0 ps and 13 hold endpoints, all the setup
+misses in two encoder words: ``u_encoder/g_buffer[0].g_word[1].chunk_filling``
+to the word's ``chunk[*]`` registers (-190.4 to -52.6 ps), and two of
+``g_word[3]``. The worst path runs through ``u_encoder/slew_repeater_3547168``
+(141.8 ps) and ``u_encoder/place19701`` (211.3 ps). The repeater, one of the
+stage's own, was to drive the far loads of ``place19704``'s net, two buffers
+67 um from the driver. ``insert_buffer -net`` gave it every load of the net,
+including ``place19701`` 8 um from the driver; it was to stand midway, inside
+a hard macro, and legalization put it 31 um further off, 65 um from the
+driver. ``place19701`` and its fan-out of 14 were then reached 65 um out and
+73 um back. The stage's own timing had estimated those nets before
+legalization. The run was stopped in its final report; it gave no database
+for sign-off.
 
 What the ECO database showed
 ============================
@@ -49,40 +85,57 @@ Three things make these paths tight:
   it, although the setup-critical endpoints had hold to spare
   (``s_axis_tvalid`` to ``head_beat[28]``: +40.4 ps at FF, +110.5 ps at SS).
 
-What the stage does
-===================
+The second version
+==================
 
-1. Register clock pins on trunk nets: each register clock pin on a clock
-   net that also feeds leaf buffers (outputs named ``clknet_leaf_*``) moves
-   to the nearest such leaf buffer of the same net, at most 20 um away
-   (``TOP_CLOSE_CLOCK_NEAR``). The move is made when ``fix.tcl``'s
-   incremental global route has started, so that the two nets get new
-   guides, and the two nets lose their wires; their parasitics are left out
-   of the SPEF that ``fix.tcl`` reads, so that they are timed on placement
-   estimates.
-2. ``fix.tcl`` as in the fix stage, on the fix route's SPEF, with one setting
-   changed: ``TOP_FIX_HOLD_KEEP = -20`` ps (``TOP_CLOSE_HOLD_KEEP``). A
-   surplus hold buffer on a failing setup path then goes even where another
-   endpoint behind it falls to -20 ps of hold, and the hold repair after it,
-   which spends no setup, pads those endpoints on their own branches.
+``fix.tcl`` and its settings (``flow/sce_top/rules.mk``):
+
+1. Repeaters take only the loads of the driver's net that lie nearer to the
+   repeater than to the driver (``insert_buffer -load_pins``), the farthest
+   repeater first, so that the near loads stay on the driver; a repeater or
+   clock copy that would stand in a hard macro goes just past the macro's
+   nearest edge.
+2. Register clock pins on trunk nets: each register clock pin on a clock net
+   that also feeds leaf buffers (outputs named ``clknet_leaf_*``) moves to
+   the nearest such leaf buffer of the same net, at most 20 um away
+   (``TOP_FIX_CLOCK_NEAR``), with the other edits inside the incremental
+   global route, so that its nets get new guides and placement estimates.
+3. ``TOP_FIX_HOLD_KEEP = -20`` ps: a surplus hold buffer on a failing setup
+   path goes even where another endpoint behind it then falls to -20 ps of
+   hold, and the hold repair after it, which spends no setup, pads those
+   endpoints on their own branches.
+4. The copies that split a clock net take a free name, so that a second pass
+   (``make top-close``, ``flow/sce_top/close.mk``, not part of ``make
+   signoff``) can run the stage again on the fix route.
+5. After legalization the legalized cells' nets are estimated again and the
+   timing is reported (``after legalization``), which the first run lacked.
 
 Trials on the ECO database
 ==========================
 
 By the stage's own timing, with ``TOP_FIX_TRIAL=1`` (no route, no
-database), on the rebuilt ECO database (3 threads, about 20 minutes each):
+database), on the rebuilt ECO database (3 threads, about 20 minutes each),
+before the second version. The first row ran a scratch wrapper (commit
+a2f6e44, since folded into ``fix.tcl`` as item 2) that moved the encoder
+register's clock pin and then ran the stage unchanged:
 
-==============================  ===========  ==========  ======  =========================
-Version                         Setup WNS    Hold WNS    Slew    Hold buffers
-==============================  ===========  ==========  ======  =========================
-close.tcl, keep 5 ps (as fix)   -6.6 ps      +1.5 ps     0       95 removed, 1,309 added
-fix.tcl, keep 0 ps              -6.0 ps      +1.5 ps     0       96 removed, 1,287 added
-fix.tcl, keep -20 ps            +3.0 ps      +3.0 ps     0       98 removed, 1,288 added
-==============================  ===========  ==========  ======  =========================
+================================  ===========  ==========  ======  =========================
+Version                           Setup WNS    Hold WNS    Slew    Hold buffers
+================================  ===========  ==========  ======  =========================
+clock pin moved, keep 5 ps        -6.6 ps      +1.5 ps     0       95 removed, 1,309 added
+keep 0 ps                         -6.0 ps      +1.5 ps     0       96 removed, 1,287 added
+keep -20 ps                       +3.0 ps      +3.0 ps     0       98 removed, 1,288 added
+================================  ===========  ==========  ======  =========================
 
-The first row moved the encoder register's clock pin (5.3 um to
-``clknet_leaf_14_u_encoder/g_buffer[0].g_word[3].chunk_clk``), left its two
-nets out of the SPEF and then repeated the fix stage's repair exactly. The
-three more buffers that keep -20 ps frees were what the seven ends needed;
-the hold repair after it adds about as many hold buffers as in the fix stage
-(1,287 in its log).
+The clock pin moved 5.3 um to
+``clknet_leaf_14_u_encoder/g_buffer[0].g_word[3].chunk_clk``. The three more
+buffers that keep -20 ps frees were what the seven ends needed; the hold
+repair adds about as many hold buffers as before. These trials still had the
+first version's repeaters, which its estimates before legalization did not
+show as slow, so they say nothing about the encoder paths above.
+
+Second run
+==========
+
+``make top-fix TOP_CORES=12`` with the second version, started on the kept
+ECO database. Results follow when it ends.

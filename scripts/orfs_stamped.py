@@ -73,7 +73,7 @@ INPUTS = {
 # Files of each flow folder that ORFS never reads
 NOT_FLOW = {
     "sce_tile": {"picture.py", "picture.tcl", "picture_routed.py", "write_lef.tcl", "write_lib.tcl"},
-    "sce_top": {"picture.py", "picture.tcl", "write_lef.tcl", "write_lib.tcl", "eco.tcl", "fix.tcl", "close.tcl", "route_prep.tcl", "clock_leaves.tcl", "port_clock.tcl",
+    "sce_top": {"picture.py", "picture.tcl", "write_lef.tcl", "write_lib.tcl", "eco.tcl", "fix.tcl", "route_prep.tcl", "clock_leaves.tcl", "port_clock.tcl",
                 "rules.mk", "close.mk"},
 }
 

@@ -302,12 +302,13 @@ namespace eval ::fix {
         # 245 ps at SS), whose nets ran on the lower layers.
         set iterm [lindex $loads 0 1]
         lassign [::clock_leaves::center [$iterm getInst]] lx ly
-        set copy_name "[$buffer getName]_repeater"
+        set copy_name [free_name findInst "[$buffer getName]_repeater"]
         set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-        $copy setLocation [expr {int(([lindex $driver_at 0] + $lx) / 2)}] [expr {int(([lindex $driver_at 1] + $ly) / 2)}]
+        $copy setLocation {*}[::port_clock::outside_macros [expr {int(([lindex $driver_at 0] + $lx) / 2)}] \
+          [expr {int(([lindex $driver_at 1] + $ly) / 2)}]]
         $copy setPlacementStatus PLACED
         [$copy findITerm A] connect $net
-        set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+        set copy_net [odb::dbNet_create $block [free_name findNet "${copy_name}_net"]]
         $copy_net setSigType CLOCK
         [$copy findITerm Y] connect $copy_net
         $iterm disconnect
@@ -326,12 +327,12 @@ namespace eval ::fix {
       }
       set x [expr {$x / [llength $far]}]
       set y [expr {$y / [llength $far]}]
-      set copy_name "[$buffer getName]_split"
+      set copy_name [free_name findInst "[$buffer getName]_split"]
       set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setLocation {*}[::port_clock::outside_macros [expr {int($x)}] [expr {int($y)}]]
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect [$input getNet]
-      set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+      set copy_net [odb::dbNet_create $block [free_name findNet "${copy_name}_net"]]
       $copy_net setSigType CLOCK
       [$copy findITerm Y] connect $copy_net
       foreach entry $far {
@@ -346,8 +347,12 @@ namespace eval ::fix {
   }
 
   # Repeaters on each net, evenly from its driver to the slow load, so that no stretch is longer
-  # than max_um. Each goes on the net between the driver and the one after it, so it drives the
-  # rest of the net.
+  # than max_um. Each repeater takes only the loads of the driver's net that lie nearer to it than
+  # to the driver, the farthest repeater first, so that the later ones take the earlier ones with
+  # the far loads and the near loads stay on the driver. A repeater that would stand in a hard
+  # macro goes just past its nearest edge. (On the fix stage's first route of the top, a repeater
+  # that took every load of its net, placed in a macro and legalized 31 um further off, sent a
+  # load 8 um from the driver 65 um out and 73 um back, and the path through it read -190 ps.)
   proc repeat_nets {nets master max_um} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -356,21 +361,121 @@ namespace eval ::fix {
       lassign $entry um lx ly
       set net [$block findNet $name]
       set driver [$net getFirstOutput]
-      lassign [[$driver getInst] getLocation] dx dy
-      set dx [expr {$dx / double($dbu)}]
-      set dy [expr {$dy / double($dbu)}]
+      lassign [::clock_leaves::center [$driver getInst]] dx dy
+      set lx [expr {$lx * $dbu}]
+      set ly [expr {$ly * $dbu}]
       set count [expr {int(ceil($um / $max_um)) - 1}]
       for {set index $count} {$index >= 1} {incr index -1} {
         set fraction [expr {double($index) / ($count + 1)}]
-        set x [expr {$dx + ($lx - $dx) * $fraction}]
-        set y [expr {$dy + ($ly - $dy) * $fraction}]
-        # The farthest first; each later one goes on the driver's net, before the last one
-        insert_buffer -buffer_cell $master -net [::port_clock::sta_net [[$driver getNet] getName]] -location [list $x $y] \
+        lassign [::port_clock::outside_macros [expr {int($dx + ($lx - $dx) * $fraction)}] \
+          [expr {int($dy + ($ly - $dy) * $fraction)}]] x y
+        set pins {}
+        foreach iterm [[$driver getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set at [::clock_leaves::center [$iterm getInst]]
+          if {[::clock_leaves::distance $at [list $x $y]] < [::clock_leaves::distance $at [list $dx $dy]]} {
+            lappend pins [sta_pin $iterm]
+          }
+        }
+        if {![llength $pins]} {
+          continue
+        }
+        insert_buffer -buffer_cell $master -net [::port_clock::sta_net [[$driver getNet] getName]] \
+          -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name "slew_repeater_${inserted}"
         incr inserted
       }
     }
     return $inserted
+  }
+
+  # Register clock pins on a trunk net of the tree, a clock net that also feeds leaf buffers
+  # (outputs named clknet_leaf_*), move to the nearest of those leaf buffers within near_um. On the
+  # routed ECO database one register, u_encoder/g_buffer[0].g_word[3].chunk[183], sat 54 um from
+  # its driver (a wire buffer that repair_design had put on the clock net) and 5.5 um from a leaf
+  # buffer of the same net, and read 61.9 ps of clock slew at TT against 60; the split below looks
+  # only at the SDC's limit at SS. Its arrival then follows that leaf, which the tree balanced
+  # against the net's other leaves. Returns the number of pins moved.
+  proc trunk_sinks {near_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set moved 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set leaves {}
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks $iterm
+          continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" &&
+            [regexp {^clknet_leaf_} [[$output getNet] getName]]} {
+          lappend leaves [list [$output getNet] [::clock_leaves::center $inst]]
+        }
+      }
+      if {![llength $leaves]} {
+        continue
+      }
+      foreach iterm $sinks {
+        set at [::clock_leaves::center [$iterm getInst]]
+        set best ""
+        foreach leaf $leaves {
+          lassign $leaf leaf_net leaf_at
+          set d [::clock_leaves::distance $at $leaf_at]
+          if {$best eq "" || $d < $best_distance} {
+            set best $leaf_net
+            set best_distance $d
+          }
+        }
+        set um [expr {$best_distance / double($dbu)}]
+        if {$um > $near_um} {
+          utl::warn FLW 981 "Clock sink [[$iterm getInst] getName] on trunk net [$net getName] has no leaf buffer of that net within $near_um um."
+          continue
+        }
+        utl::info FLW 982 "Clock sink [[$iterm getInst] getName] moved from trunk net [$net getName] to [$best getName] ([format %.1f $um] um)."
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+    return $moved
+  }
+
+  # The timing graph's pin of a database instance pin
+  proc sta_pin {iterm} {
+    set name [::port_clock::name_of_iterm $iterm]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+      error "fix: pin $name is not one pin in the timing graph"
+    }
+    return $pin
+  }
+
+  # The first free instance or net name from name: name itself, else name_N. A second pass of this
+  # stage can find the names of its copies standing already.
+  proc free_name {find name} {
+    set block [ord::get_db_block]
+    if {[$block $find $name] eq "NULL"} {
+      return $name
+    }
+    set index 1
+    while {[$block $find "${name}_$index"] ne "NULL"} {
+      incr index
+    }
+    return "${name}_$index"
   }
 }
 
@@ -389,6 +494,7 @@ set pins_before [::port_clock::net_pins]
 utl::info FLW 994 "[::fix::repeat_nets $slow_nets $::env(TOP_FIX_REPEATER) $::env(TOP_FIX_REPEAT_UM)] repeaters on long slow nets."
 utl::info FLW 995 "[::fix::remove_buffers_db $surplus] surplus hold buffers removed."
 utl::info FLW 988 "[::fix::split_clock_nets] clock nets over the slew limit split."
+utl::info FLW 983 "[::fix::trunk_sinks $::env(TOP_FIX_CLOCK_NEAR)] register clock pins moved from trunk nets to leaf buffers."
 
 # Parasitics as in the ECO: placement estimates everywhere, the routed SPEF over them, and the nets
 # that the edits changed estimated again. The resizer estimates the nets that it changes itself.
@@ -454,6 +560,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 utl::info FLW 998 "[llength $changed] new or resized cells legalized."
+# The legalized cells' nets are estimated again, to show what legalization moved
+set legalized_nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact [list POWER GROUND] [$net getSigType]] < 0} {
+      dict set legalized_nets [$net getName] 1
+    }
+  }
+}
+utl::info FLW 953 "[::port_clock::estimate_nets [dict keys $legalized_nets]] nets of legalized cells estimated again."
+fix_report "after legalization"
 
 # The nets of new, resized or moved cells lose their wires and are routed again
 set touched {}

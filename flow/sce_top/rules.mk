@@ -108,12 +108,18 @@ TOP_FIX_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef 
 	flow/leakage_recovery.tcl flow/sce_top/rules.mk \
 	$(sort $(wildcard constraints/sce_top_*.sdc))
 # Hold slack (ps, at every scene) that a surplus hold buffer's paths keep after it goes, and the
-# setup slack (ps) that its removal aims at
-export TOP_FIX_HOLD_KEEP = 5
+# setup slack (ps) that its removal aims at. At 5 ps the buffers shared by a stream input's
+# fan-out stayed whenever one endpoint behind them needed them, and seven stream input endpoints
+# stayed at -6.6 ps by the stage's own timing. Below zero such a buffer goes, and the hold repair
+# after it, which spends no setup, pads the endpoints that then miss hold on their own branches
+# (run record sce_top_close: +3.0 ps setup and hold by the stage's own timing).
+export TOP_FIX_HOLD_KEEP = -20
 export TOP_FIX_SETUP_TARGET = 5
 # Nets over the slew limit get repeaters every TOP_FIX_REPEAT_UM um from driver to slow load
 export TOP_FIX_REPEAT_UM = 40
 export TOP_FIX_REPEATER = BUFx6f_ASAP7_75t_R
+# A register clock pin on a trunk net moves to a leaf buffer of that net at most this far (um)
+export TOP_FIX_CLOCK_NEAR = 20
 # Margins (ps) of the repair, for the nets routed again
 export TOP_FIX_HOLD_MARGIN = 3
 export TOP_FIX_SETUP_MARGIN = 3
