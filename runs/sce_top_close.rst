@@ -137,5 +137,94 @@ show as slow, so they say nothing about the encoder paths above.
 Second run
 ==========
 
-``make top-fix TOP_CORES=12`` with the second version, started on the kept
-ECO database. Results follow when it ends.
+``make top-fix TOP_CORES=12`` at commit a981115 on the kept ECO database
+(07:00 to 09:07). The repair, by the stage's own timing::
+
+   [INFO FLW-0992] 98 surplus hold buffers on 67 paths that miss setup
+   [INFO FLW-0994] 72 repeaters on long slow nets.
+   [INFO FLW-0982] Clock sink u_encoder/g_buffer\[0\].g_word\[3\].chunk\[183\]$_DFF_P_ moved from
+                   trunk net net28959 to clknet_leaf_14_u_encoder\/g_buffer\[0\].g_word\[3\].chunk_clk (5.3 um).
+   [INFO FLW-0990] after the repair: setup WNS 3.0 ps, hold WNS 3.0 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0998] 1666 new or resized cells legalized.
+   [INFO FLW-0990] after legalization: setup WNS 3.0 ps, hold WNS 3.0 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0999] Fix routes 3192 nets again.
+   [INFO FLW-0954] 18414 of 67508 kept nets end on a pin away from its access point and are routed again.
+
+The incremental route ended with no violation and no DRT-1231 (13,222,
+1,232, 995, 63, then 2, 2 and 0 violations). The final report, on the flow's
+own extraction::
+
+   leakage recovery before: setup WNS -70.16, hold WNS -25.52, slew violations 51, capacitance violations 0
+   leakage recovery before: 61628 cells: RVT 56288 (91.3%) LVT 4894 (7.9%) SLVT 446 (0.7%)
+   leakage recovery after: setup WNS -70.16, hold WNS -25.52, slew violations 51, capacitance violations 0
+   leakage recovery after: 61628 cells: RVT 56621 (91.9%) LVT 4674 (7.6%) SLVT 333 (0.5%)
+
+Sessions of one corner on the routed database before recovery and that
+extraction (function mode; scratch scripts):
+
+- SS: setup -70.2 ps on 26 endpoints, hold -2.7 ps on 3. The stream input
+  misses are gone. The worst path, ``u_receiver/map_rows_m1[5]`` to
+  ``u_encoder/window_step_last``, runs through
+  ``u_encoder/slew_repeater_4547178`` (163.2 ps, the wire into it included):
+  the driver ``u_encoder/wire37454`` stands at y = 213.8 um, the load at
+  141.2 um, and the repeater, which was to stand midway, at 148.5 um beside
+  the load, with 32.1 fF of wire before it. The other setup misses are
+  encoder words' ``chunk_filling`` fan-outs (-23.0 ps and less).
+- FF: no setup miss; hold -25.5 ps on 318 endpoints, tile 13's
+  ``mem_wdata`` into ``u_membrane_13/macro`` and the receiver's
+  ``fill_data`` into ``u_spike_buffer/u_bank1_low``. The membrane SRAM's
+  clock runs through ``u_membrane_13_clock_stub_repeater``, the stage's copy
+  of the stub that was to stand midway on its single-load net; it drives
+  34.9 fF, and the wire after it still takes 78.1 ps at FF, so the copy
+  added a buffer's delay to the SRAM's clock without shortening its wire.
+
+Both come from where the stage puts a repeater: a point midway that falls in
+a hard macro moves to that macro's nearest edge, which can be the far end of
+the wire. The estimates after legalization did not show it because a
+placement estimate runs straight across the macro, where the routed wire
+runs round it or on the lower layers.
+
+Sign-off of the second run
+==========================
+
+``signoff run signoff/sce_top.toml -j 8 --record`` on the fix database,
+with the project's own checks (``make -k checks-top flat-timing``) beside
+it. The open items, as ``signoff`` printed them::
+
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 51 pins over; worst u_encoder/wire37456/A 0.2984 ns (at most 0.15)
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.070163 ns (at least 0), u_receiver/map_rows_m1[5]$_SDFFE_PN1P_/QN to
+                u_encoder/window_step_last$_DFFE_PP_/D; 26 of 23955 endpoints miss
+           fail hold/func/SS: -0.002652 ns, u_receiver/fill_data[16]$_DFFE_PP_/QN to
+                u_spike_buffer/u_bank1_low/macro/wd_in[16]; 3 of 23954 endpoints miss
+           fail hold/func/TT: -0.013898 ns; 37 of 23954 endpoints miss
+           fail hold/func/FF: -0.025519 ns, u_tile_13/mem_wdata[181] to u_membrane_13/macro/wd_in[181];
+                318 of 23954 endpoints miss
+   OPEN  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.057622 ns (at most 0.04715), u_receiver/spare_beat[70]$_DFFE_PP_/CLK
+                at 0.9357, mean 0.878; 119 of 227 port registers over
+
+The clock slew at TT passes. ``lock``, ``size``, ``placement``,
+``design``, ``equiv``, ``bench``, ``structure``, ``coverage``, ``grid``,
+``parasitics``, ``corners``, ``crossings``, ``macros``, ``gatesim``,
+``exceptions``, ``constrained``, ``sdc``, ``power``, ``mutants``, ``lvs``,
+``ir``, ``rtl`` and ``routing`` pass. Own checks: scan shift passes on all
+36 chains, the four-state reset check passes, Vt mix RVT 91.9% and SLVT
+0.5% (29.47 uW of the top's own cells at TT), flat timing fails::
+
+   mode   corner setup WNS   setup TNS failing  hold WNS    hold TNS failing
+   func   SS         -70.2      -203.3      26      -2.7        -2.9       3
+   shift  SS        8571.8         0.0       0      -2.7        -2.9       3
+   func   FF         174.3         0.0       0     -26.3     -3607.5     365
+   shift  FF        9027.4         0.0       0     -26.3     -3607.5     365
+
+What is next
+============
+
+- Place a repeater at the macro edge on the driver's side of the crossing,
+  or none where the crossing itself is the long stretch, and give such nets
+  the upper layers.
+- A single-load clock net gets no copy where the copy cannot stand near the
+  middle of its wire.
+- Then the second pass (``make top-close``) on the fix route, and sign-off.

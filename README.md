@@ -12,32 +12,37 @@ an L-shaped outline.
 
 ![Routed top](doc/images/sce_top_routed.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS, last in the
-release run (below) from a clean clone with an empty build folder (27
-passed). The top gives SIGNOFF FAIL: in the release run as on the ECO
-database of run `sce_top_eco_6` (commit 8702ef7), setup missed by 83.4 ps at
-SS on 140 endpoints (stream inputs through up to ten hold buffers), hold
-by 23.3 ps at FF on 145 (output list scan paths), 158 pins missed the slew
-limit (152 in `sce_top_eco_6`) and one clock pin read 61.9 ps at TT. The cause of most of it is that
-the ECO repairs on estimates and then routes every net again, which moves
-the figures (its own timing read -5.1 ps setup and 16 slew pins before that
-route). A fix stage after the ECO (`make top-fix`, `flow/sce_top/fix.tcl`)
-repairs on the ECO route's own parasitics: it takes surplus hold buffers off
-the failing setup paths, repeats long slow nets and splits slow clock nets,
-and its own timing then reads setup -6.6 ps, hold +1.5 ps and no slew miss
-(run record `sce_top_fix`). Its first incremental route stopped on
-DRT-1231, as the ECO's had. The cause was found on the routed tile: a wire
-that the first route cut at a worker's edge keeps a truncated end on its
-pin a few nanometres from the access point, and a worker of the next route
-whose edge falls between the two finds the pin without an access point. The
-fix stage now strips such nets too (`flow/sce_top/route_prep.tcl`) and
-routes incrementally, with a full reroute in the same session as fallback
-(run record `sce_top_fix_route`). On the top that route passed
-the 2nd iteration where every earlier incremental route stopped, but had not
-ended when the build stopped, so its timing after the route is not known and
-the stage is not yet part of `make signoff`. Every miss stands in
-`signoff/pending`. Figures name the run in `runs/` that made them, and
-figures that rest on the SRAMs' typical-only views are estimates.
+**Status: not signed off.** The tile gives SIGNOFF PASS (27 passed, last
+on the rebuilt tile with `signoff` 1.6d, run `rebuild_3_tile`). The top's
+final database is now the fix stage's (`make top-fix`,
+`flow/sce_top/fix.tcl`): after the ECO, it repairs on the ECO route's own
+parasitics and routes only the nets it changes, plus those that the first
+route left with a truncated end on a pin (`flow/sce_top/route_prep.tcl`, the
+cause of the DRT-1231 stops). Its incremental route now ends with no
+violation. `signoff` on it (run `sce_top_fix_route_3`, commit a981115,
+its DRC still running when this was written) reads, against the release run on the ECO database:
+
+| Top, `signoff` | release run (ECO database) | fix database (`sce_top_fix_route_3`) |
+|---|---|---|
+| setup at SS | -83.4 ps, 140 endpoints | -70.2 ps, 26 endpoints |
+| hold at FF | -23.3 ps, 145 endpoints | -25.5 ps, 318 endpoints |
+| hold at SS | -7.5 ps, 5 endpoints | -2.7 ps, 3 endpoints |
+| slew pins at SS | 158 | 51 |
+| clock slew at TT | 61.9 ps on one pin | met |
+| port register skew | met | 57.6 ps at SS against 47.15 |
+| flat timing | setup -71.4 ps SS, hold -23.3 ps FF | setup -70.2 ps SS on 26, hold -26.3 ps FF on 365 |
+
+The stream input misses and the clock slew pin are gone (run record
+`sce_top_close`). What is left comes mostly from where the fix stage puts a
+buffer on a net that crosses a tile: a repeater meant for the middle of the
+wire lands at the macro's edge beside the load (the worst setup path and the
+worst slew pins), and the copy on the membrane SRAM 13's clock stub added a
+buffer's delay without shortening its wire (the hold misses at FF). The
+stage's clock edits also moved the port registers off the mean at SS. The
+stage's own estimates did not show these, because a placement estimate runs
+straight across the macro. The next steps are in the record. Every miss
+stands in `signoff/pending`. Figures name the run in `runs/` that made them,
+and figures that rest on the SRAMs' typical-only views are estimates.
 
 **Release run.** A clone of commit 5e07b28 with an empty build folder
 rebuilt the tile and the top through route, final report and ECO: the
@@ -81,43 +86,38 @@ signal nets routed again).
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -83.4 ps on 140 endpoints, `signoff` (release run, as `sce_top_eco_6`); -6.6 ps on 9 by the fix stage's own timing before its route (`sce_top_fix`) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -23.3 ps on 145 endpoints, `signoff` (release run); +1.5 ps by the fix stage's own timing (`sce_top_fix`) |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.5 ps at SS on 5 endpoints, `signoff` (release run) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -70.2 ps on 26 endpoints, `signoff` (`sce_top_fix_route_3`); -83.4 ps on 140 in the release run (ECO database) |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -25.5 ps on 318 endpoints, `signoff` (`sce_top_fix_route_3`); -23.3 ps on 145 in the release run |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -2.7 ps at SS on 3 endpoints (the function mode's paths), `signoff` (`sce_top_fix_route_3`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | met in `signoff` (release run and `sce_top_eco_6`, port registers re-clocked in the ECO); 90 ps at SS and 61 ps at FF in `sce_top_eco_5` |
-| Clock slew at TT | 60 ps | met in `signoff` | open: 61.9 ps on 1 encoder pin, `signoff` (release run) |
-| Flat timing across the hierarchy | clean | | open: release run, setup -71.4 ps at SS on 105 endpoints, hold -7.5 ps at SS and -23.3 ps at FF (176 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 57.6 ps at SS on 119 of 227 port registers, `signoff` (`sce_top_fix_route_3`); met at every corner in the release run |
+| Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_3`); 61.9 ps on 1 encoder pin in the release run |
+| Flat timing across the hierarchy | clean | open: `sce_top_fix_route_3`, setup -70.2 ps at SS on 26 endpoints, hold -2.7 ps at SS and -26.3 ps at FF (365 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the ECO and recovery: RVT 91.2%, SLVT 0.7% (release run hand-off); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the fix stage and recovery: RVT 91.9%, SLVT 0.5% (`sce_top_fix_route_3`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
+| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.5 uW after the fix stage and recovery (`sce_top_fix_route_3`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
 | Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (release run; estimate: SRAM power from the specification) |
 | DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (release run, as in `sce_top_eco_6`); M7.W.2 is gone; LVS passes |
-| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the release run's ECO netlist |
-| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the release run's ECO netlist |
+| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_3`) |
+| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the fix netlist (`sce_top_fix_route_3`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
-and mutant bars at both levels. Confirmed on the top's ECO database by
-`signoff` (run `sce_top_eco_6`): the port register skew at every corner, the
-tile scan chains joined in the RTL (`equiv`), the encoder's flop names
-(`rtl`), the gate-level simulation, the levels check against the tile's
-passing run, DRC on the judged windows, LVS and routing. Static IR drop
-passed on the database of `sce_top_eco_5` (VDD 1.32%, VSS 1.12%). `make
-handoff` builds both levels' views from the ECO database; the views of
-`sce_top_eco_5` read back within 0.40 ps of the routed top on all 916 port
-figures at SS, TT and FF (run record `sce_top_handoff`); built again in the
-release run from its ECO database, they read back within 0.32 ps (run
-record `release_1_0`). Open at the top: setup, hold, clock and
-signal slew and flat timing; the release run passed `parasitics`, `power`
-and `ir` with the scan output repeaters' names fixed, and its top `levels`
-check passed once the tile was signed off again on its present GDS. The order of work is in the run record
-`sce_top_fix` (Next).
+and mutant bars at both levels. On the top's fix database `signoff` (run
+`sce_top_fix_route_3`) passes `equiv` (tile scan chains joined in the RTL),
+`rtl`, `gatesim`, `parasitics`, `power`, `ir`, `lvs`, `routing`, `grid`,
+`macros` and the clock slew at TT; DRC and `levels` were still running when this was written. Open at
+the top: setup, hold, signal slew, port register skew and flat timing. `make
+handoff` builds both levels' views from the top's final database (now the
+fix stage's); the hand-off of the release run's ECO database read back
+within 0.32 ps on all 916 port figures at SS, TT and FF (run record
+`release_1_0`), and the fix database's views have not yet been built and read
+back. The order of work is in the run record `sce_top_close` (What is next).
 
 ## RTL freeze
 
@@ -136,9 +136,11 @@ sizes are in the specification's section on RTL freeze.
 | `make tile-gds`, `make top-gds` | a level's flow to GDS, leakage recovery included |
 | `make tile-views` | the tile's LEF and Liberty for the top, under `build/views/` |
 | `make top-eco` | timing ECO on the routed top's extracted parasitics, as the `eco` flow variant, then its final report and GDS; kept while its inputs' content is unchanged |
+| `make top-fix` | last timing fixes on the ECO's routed database and its own parasitics, with an incremental route of the changed nets (`fix` variant, the top's final database), then its final report and GDS |
+| `make top-close` | the fix stage once more on the fix route's parasitics (`close` variant); not part of `make signoff` |
 | `make signoff-tile`, `make signoff-top` | one level's build, `signoff` run and own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
-| `make signoff` | both levels to GDS, the top through its ECO, then `signoff` (with `--record`) and the project's own checks; the tile's sign-off runs beside the top's build |
+| `make signoff` | both levels to GDS, the top through its ECO and fix stage, then `signoff` (with `--record`) and the project's own checks; the tile's sign-off runs beside the top's build |
 | `make flat-timing` | flat timing of the top with every tile expanded, both modes at SS and FF |
 | `python3 model/gen_cases.py` | writes the testbench cases in `tests/cases/` from the reference model |
 
