@@ -98,3 +98,11 @@ end (the ECO is kept by its stamp), read the final report against -6.6 and
 +1.5 ps, and if it holds, make the fix variant the top's final database in
 ``flow/signoff.mk``, ``signoff/sce_top.toml``, the flat timing and the
 hand-off, then run ``make signoff``.
+
+Since then
+==========
+
+The stage ran to its end at commit 596eb68 and, in a second version, at
+commit a981115; both routes ended with no violation and no DRT-1231. The
+figures, the causes of what they left open and the sign-off of the second
+run are in the run record ``sce_top_close``.
