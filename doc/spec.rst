@@ -422,7 +422,7 @@ clock slew at TT, and on the fix database of run ``sce_top_fix_route_3`` no
 register clock pin is over 60 ps. That database is not closed: after the fix
 stage's clock edits, 119 of the 227 port registers lie more than the 47 ps
 from the mean at SS (57.6 ps at most), and setup, hold and slew misses stand
-in the sign-off pending list with their causes (README, status).
+in the sign-off pending list with their causes.
 
 Sizes and margins
 =================
