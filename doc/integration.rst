@@ -7,12 +7,13 @@ them, one for each convolution layer. Each copy takes its input stream from a
 spike router that stands in the macro's notch and sends its output stream
 across the die to the next layer's engine. Everything here describes one copy.
 
-Unless a row names another run, the figures come from the top's ECO
-database (commit 4751385, run ``sce_top_eco_5``), its ``signoff`` run and the
-read-back of its hand-off views. That database is not signed off: it misses
-setup by 170.4 ps at SS on the stream inputs and hold by 21.0 ps at FF, and
-its port registers miss the skew limit at FF, so its timing and clock
-figures will change when the tree is reworked.
+Unless a row names another run, the figures come from the top's fix
+database (commit a981115, run ``sce_top_fix_route_3``), its ``signoff`` run
+and the read-back of its hand-off views. That database is not signed off: it
+misses setup by 70.2 ps at SS on 26 endpoints and hold by 25.5 ps at FF on
+318, 51 pins miss the slew limit, and its port registers lie up to 57.6 ps
+from the mean at SS, so its timing and clock figures will change when these
+are closed.
 
 Outline and notch
 =================
@@ -90,13 +91,13 @@ static drop in the tile, VDD / VSS  0.71% / 0.64%   ``sce_tile_recovery``
 static drop in the top, VDD / VSS   1.32% / 1.12%   ``sce_top_eco_5``
 left for the chip, VDD / VSS        0.97% / 1.24%
 workload power at TT                243 mW          ``sce_top_signoff``
-leakage at TT                       3.15 mW         ``sce_top_eco_5``,
+leakage at TT                       3.15 mW         ``sce_top_fix_route_3``,
                                                     ``sce_tile_rebuild_2``
 ==================================  ==============  ==================
 
 The top's drop and the power rest on 1.5 mW for each membrane macro and
 0.6 mW for each list macro, as the specification sets them, so they are
-estimates. The leakage is the top's own cells (33.6 uW after leakage
+estimates. The leakage is the top's own cells (29.5 uW after leakage
 recovery), 16 tiles of 17.7 uW and the SRAMs' 2,836 uW from their typical
 views. The workload power was last measured on an earlier build of the top.
 
@@ -113,14 +114,14 @@ take the macro's insertion delay as that mean:
 Corner  Mean register arrival       Earliest / latest register
         from the pin                from the pin
 ======  ==========================  ==========================
-SS      880 ps                      710 / 1,053 ps
-TT      678 ps                      547 / 815 ps
-FF      566 ps                      456 / 683 ps
+SS      878 ps                      713 / 1,041 ps
+TT      674 ps                      549 / 804 ps
+FF      560 ps                      457 / 674 ps
 ======  ==========================  ==========================
 
 The figures are timed over the top's 7,126 registers from the ``clk`` port,
 with the driving cell that the constraints put on it and sign-off's
-parasitics, in the hand-off's timing reports of the ECO database. The
+parasitics, in the hand-off's timing reports of the fix database. The
 register tree carries delay buffers in front of each clock gate
 (specification, Clock tree). The Liberty views' clock tree path gives the
 same insertion to the chip's timer.
@@ -233,8 +234,8 @@ one clock and one data slew, and compares each figure with the routed top
 timed the same way. The chip must time the macro with a propagated clock.
 With an ideal clock, OpenSTA takes the view's clock tree path off every arc,
 and the read-back then differed by the insertion delay on every figure.
-On the ECO database all 916 figures of each corner agree within 0.40 ps
-(setup on ``m_axis_tready``), and the LEF reads back as a 699.030 x
+On the fix database all 916 figures of each corner agree within 0.32 ps
+(setup on ``scan_in[18]``), and the LEF reads back as a 699.030 x
 466.020 um block with 231 signal pins on M4 and M5, the supply pins on M9
 and two obstruction rectangles, the L, on every layer.
 

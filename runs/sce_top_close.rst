@@ -219,12 +219,45 @@ The clock slew at TT passes. ``lock``, ``size``, ``placement``,
    func   FF         174.3         0.0       0     -26.3     -3607.5     365
    shift  FF        9027.4         0.0       0     -26.3     -3607.5     365
 
+Hand-off of the fix database
+============================
+
+``make -j3 handoff handoff-readback`` at commit 6a81eec with the working
+tree's documents edited (the manifest names the commit with ``-dirty``), from
+the fix database and sign-off's SPEF: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC of both modes, timing reports and Vt records of both
+levels. The read-back::
+
+   view_readback: PASS, 916 figures compared, 0 beyond 1.0 ps or unmatched     (SS, TT and FF)
+   setup  largest difference, view less routed: -0.32 ps at scan_in[18],fall  (TT; 0.31 ps at SS, 0.22 ps at FF)
+   LEF sce_top: size 699.030 x 466.020 um, class BLOCK
+   LEF signal pins: 231, shapes by layer: M4=156, M5=75
+
+The hand-off's timing reports give the register clock arrival from the
+``clk`` pin: mean 878.0 ps at SS (712.5 to 1,040.6), 673.7 ps at TT and
+560.1 ps at FF, over 7,126 registers; setup -70.2 ps at SS and hold -25.5 ps
+at FF in function mode, as ``signoff`` reads them.
+
 What is next
 ============
 
-- Place a repeater at the macro edge on the driver's side of the crossing,
-  or none where the crossing itself is the long stretch, and give such nets
-  the upper layers.
-- A single-load clock net gets no copy where the copy cannot stand near the
-  middle of its wire.
-- Then the second pass (``make top-close``) on the fix route, and sign-off.
+Read on the fix database after the run: the worst setup net runs from
+``u_encoder/wire37454`` at y = 213.8 um across ``u_tile_6`` (y = 150.96 to
+211.07 um) to its load at y = 141.2 um. The repeater's midway point (y =
+177.5 um) lay in the tile, whose lower edge was nearer, so it went to
+y = 148.5 um beside the load. The membrane SRAM's stub copy was to stand
+midway between ``u_membrane_13_clock_stub`` (358.2, 253.3 um) and
+``wire29038`` (313.1, 318.1 um) and went to (336.2, 253.5 um), a macro edge
+beside the stub.
+
+- A net that crosses a tile needs its crossing on the upper layers, or a
+  repeater at the macro edge on each side of the crossing; a repeater or
+  copy whose point lies in a macro is put at the free point of the
+  driver-load line nearest it, not at the macro's nearest edge, and left
+  out where that point is within a few um of the driver or the load.
+- After the fix stage's clock edits, the port branches are measured and
+  re-balanced as the ECO does (``flow/sce_top/port_clock.tcl``) before the
+  repair.
+- Then the stage again from the ECO database, its second pass
+  (``make top-close``) if the route moves the figures once more, and
+  sign-off.
