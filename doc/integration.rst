@@ -88,8 +88,8 @@ out of what the macro leaves in practice.
 Figure                              Value           Run
 ==================================  ==============  ==================
 static drop in the tile, VDD / VSS  0.71% / 0.64%   ``sce_tile_recovery``
-static drop in the top, VDD / VSS   1.32% / 1.12%   ``sce_top_eco_5``
-left for the chip, VDD / VSS        0.97% / 1.24%
+static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_3``
+left for the chip, VDD / VSS        0.97% / 1.25%
 workload power at TT                243 mW          ``sce_top_signoff``
 leakage at TT                       3.15 mW         ``sce_top_fix_route_3``,
                                                     ``sce_tile_rebuild_2``

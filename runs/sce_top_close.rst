@@ -255,9 +255,16 @@ beside the stub.
   copy whose point lies in a macro is put at the free point of the
   driver-load line nearest it, not at the macro's nearest edge, and left
   out where that point is within a few um of the driver or the load.
-- After the fix stage's clock edits, the port branches are measured and
-  re-balanced as the ECO does (``flow/sce_top/port_clock.tcl``) before the
-  repair.
+- Port register skew: on the same clock path at SS (late arrivals),
+  ``u_receiver/spare_beat[70]`` is clocked at 994.2 ps on the ECO database
+  and 1,003.2 ps on the fix database. The difference starts at
+  ``clkbuf_1_1_3_clk_regs``, whose output net went from 3 loads and 8.7 fF to
+  4 loads and 25.8 fF: the stage's copy of ``clock_tree_split_buffer_88``
+  hangs on that net, which also feeds the receiver's port branch
+  (``receiver_port_clock_0`` to ``_15``). A clock copy must not load a net
+  that feeds a port branch, or the port branches are measured and
+  re-balanced after the stage's clock edits, as the ECO does
+  (``flow/sce_top/port_clock.tcl``), before the repair.
 - Then the stage again from the ECO database, its second pass
   (``make top-close``) if the route moves the figures once more, and
   sign-off.

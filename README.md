@@ -20,7 +20,7 @@ parasitics and routes only the nets it changes, plus those that the first
 route left with a truncated end on a pin (`flow/sce_top/route_prep.tcl`, the
 cause of the DRT-1231 stops). Its incremental route now ends with no
 violation. `signoff` on it (run `sce_top_fix_route_3`, commit a981115,
-its DRC still running when this was written) reads, against the release run on the ECO database:
+SIGNOFF OPEN, 26 passed, open only on its pending rows `slack`, `clocks` and `electrical`) reads, against the release run on the ECO database:
 
 | Top, `signoff` | release run (ECO database) | fix database (`sce_top_fix_route_3`) |
 |---|---|---|
@@ -35,10 +35,12 @@ its DRC still running when this was written) reads, against the release run on t
 The stream input misses and the clock slew pin are gone (run record
 `sce_top_close`). What is left comes mostly from where the fix stage puts a
 buffer on a net that crosses a tile: a repeater meant for the middle of the
-wire lands at the macro's edge beside the load (the worst setup path and the
-worst slew pins), and the copy on the membrane SRAM 13's clock stub added a
-buffer's delay without shortening its wire (the hold misses at FF). The
-stage's clock edits also moved the port registers off the mean at SS. The
+wire lands at the macro's edge beside the load (the worst setup path; the
+slew pins are not yet traced one by one), and the copy on the membrane SRAM 13's clock stub added a
+buffer's delay without shortening its wire (the hold misses at FF). A clock
+copy of the stage loads the net that feeds the receiver's port branch, whose
+registers arrive 9 ps later at SS than on the ECO database, which was near
+the limit. The
 stage's own estimates did not show these, because a placement estimate runs
 straight across the macro. The next steps are in the record. Every miss
 stands in `signoff/pending`. Figures name the run in `runs/` that made them,
@@ -100,8 +102,8 @@ signal nets routed again).
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.12%, `signoff` (release run; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (release run, as in `sce_top_eco_6`); M7.W.2 is gone; LVS passes |
+| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.11%, `signoff` (`sce_top_fix_route_3`; estimate: SRAM power from the specification) |
+| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_fix_route_3`, as in the release run); LVS passes |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_3`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the fix netlist (`sce_top_fix_route_3`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
@@ -111,7 +113,7 @@ time-step goal, the broadcast bound, channel widths, and the bench, coverage
 and mutant bars at both levels. On the top's fix database `signoff` (run
 `sce_top_fix_route_3`) passes `equiv` (tile scan chains joined in the RTL),
 `rtl`, `gatesim`, `parasitics`, `power`, `ir`, `lvs`, `routing`, `grid`,
-`macros` and the clock slew at TT; DRC and `levels` were still running when this was written. Open at
+`macros` and the clock slew at TT; DRC passes on its 658 judged windows and `levels` passes against the tile's run. Open at
 the top: setup, hold, signal slew, port register skew and flat timing. `make
 handoff` builds both levels' views from the top's final database (now the
 fix stage's); the hand-off of the release run's ECO database read back
