@@ -304,7 +304,7 @@ namespace eval ::fix {
         lassign [::clock_leaves::center [$iterm getInst]] lx ly
         set copy_name [free_name findInst "[$buffer getName]_repeater"]
         set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-        $copy setLocation {*}[::port_clock::outside_macros [expr {int(([lindex $driver_at 0] + $lx) / 2)}] \
+        $copy setLocation {*}[channel_point {*}$driver_at [expr {int(([lindex $driver_at 0] + $lx) / 2)}] \
           [expr {int(([lindex $driver_at 1] + $ly) / 2)}]]
         $copy setPlacementStatus PLACED
         [$copy findITerm A] connect $net
@@ -315,6 +315,10 @@ namespace eval ::fix {
         $iterm connect $copy_net
         utl::info FLW 950 "Clock net $name: its one load driven by a copy of [$buffer getName] midway."
         incr split
+        continue
+      }
+      if {[feeds_port_branch [$input getNet]]} {
+        utl::warn FLW 949 "Clock net $name is over the slew limit but its driver's input net feeds a port register branch; not split."
         continue
       }
       set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
@@ -329,7 +333,7 @@ namespace eval ::fix {
       set y [expr {$y / [llength $far]}]
       set copy_name [free_name findInst "[$buffer getName]_split"]
       set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-      $copy setLocation {*}[::port_clock::outside_macros [expr {int($x)}] [expr {int($y)}]]
+      $copy setLocation {*}[channel_point {*}$driver_at [expr {int($x)}] [expr {int($y)}]]
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect [$input getNet]
       set copy_net [odb::dbNet_create $block [free_name findNet "${copy_name}_net"]]
@@ -347,10 +351,10 @@ namespace eval ::fix {
   }
 
   # Repeaters on each net, evenly from its driver to the slow load, so that no stretch is longer
-  # than max_um. Each repeater takes only the loads of the driver's net that lie nearer to it than
-  # to the driver, the farthest repeater first, so that the later ones take the earlier ones with
+  # than max_um. Each repeater takes only the loads of the driver's net that lie nearer to its
+  # point on the line than to the driver, the farthest repeater first, so that the later ones take the earlier ones with
   # the far loads and the near loads stay on the driver. A repeater that would stand in a hard
-  # macro goes just past its nearest edge. (On the fix stage's first route of the top, a repeater
+  # macro goes beside it across the wire's direction (channel_point). (On the fix stage's first route of the top, a repeater
   # that took every load of its net, placed in a macro and legalized 31 um further off, sent a
   # load 8 um from the driver 65 um out and 73 um back, and the path through it read -190 ps.)
   proc repeat_nets {nets master max_um} {
@@ -367,15 +371,17 @@ namespace eval ::fix {
       set count [expr {int(ceil($um / $max_um)) - 1}]
       for {set index $count} {$index >= 1} {incr index -1} {
         set fraction [expr {double($index) / ($count + 1)}]
-        lassign [::port_clock::outside_macros [expr {int($dx + ($lx - $dx) * $fraction)}] \
-          [expr {int($dy + ($ly - $dy) * $fraction)}]] x y
+        set line_at [list [expr {int($dx + ($lx - $dx) * $fraction)}] [expr {int($dy + ($ly - $dy) * $fraction)}]]
+        lassign [channel_point $dx $dy {*}$line_at] x y
         set pins {}
         foreach iterm [[$driver getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
             continue
           }
           set at [::clock_leaves::center [$iterm getInst]]
-          if {[::clock_leaves::distance $at [list $x $y]] < [::clock_leaves::distance $at [list $dx $dy]]} {
+          # The loads are chosen by the point on the line, not by where the repeater stands: beside
+          # a macro it can be farther from a far load than the driver is.
+          if {[::clock_leaves::distance $at $line_at] < [::clock_leaves::distance $at [list $dx $dy]]} {
             lappend pins [sta_pin $iterm]
           }
         }
@@ -449,6 +455,57 @@ namespace eval ::fix {
       }
     }
     return $moved
+  }
+
+  # Where a cell on the wire from (x0, y0) to the point (x, y) stands when (x, y) lies in a hard
+  # macro. The tiles obstruct M1 to M6, and on the fix database's route the nets that cross a tile
+  # row went round the tile through the channel beside it, not over it on M7: a 65 um crossing of
+  # u_tile_15 or u_tile_6 routed 141 to 184 um, on M2 to M5, and read 190 to 298 ps of slew at SS
+  # on 30 of the 51 slew pins. A repeater at the macro's nearest edge then stood beside the driver
+  # or the load and split nothing (slew_repeater_4547178 on the worst setup path, beside its load;
+  # the copy of u_membrane_13_clock_stub beside its driver, on the FF hold misses of that SRAM's
+  # write data). So the point moves across the wire's direction, to the nearer side of the macro,
+  # where the route goes: half way along the detour. Should that point lie in a macro too, it goes
+  # to the first macro's nearest edge, as before. Returns {x y} in database units.
+  proc channel_point {x0 y0 x y} {
+    set block [ord::get_db_block]
+    set gap [expr {2 * [$block getDefUnits]}]
+    set vertical [expr {abs($y - $y0) >= abs($x - $x0)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      if {$vertical} {
+        set moved [expr {$x - [$box xMin] <= [$box xMax] - $x ?
+          [list [expr {[$box xMin] - $gap}] $y] : [list [expr {[$box xMax] + $gap}] $y]}]
+      } else {
+        set moved [expr {$y - [$box yMin] <= [$box yMax] - $y ?
+          [list $x [expr {[$box yMin] - $gap}]] : [list $x [expr {[$box yMax] + $gap}]]}]
+      }
+      if {[::port_clock::outside_macros {*}$moved] ne $moved} {
+        return [::port_clock::outside_macros $x $y]
+      }
+      return $moved
+    }
+    return [list $x $y]
+  }
+
+  # A clock net that feeds a port register branch of port_clock.tcl (a *_port_clock_* buffer): a
+  # copy on it adds its input pin to that net and moves the branch's arrival. On the fix database
+  # the copy clock_tree_split_buffer_88_split on the net that feeds receiver_port_clock_0 took it
+  # from 8.7 to 25.8 fF, and the receiver's port registers arrived 9 ps later at SS, which took the
+  # port register skew from 45.1 to 57.6 ps against 47.15.
+  proc feeds_port_branch {net} {
+    foreach iterm [$net getITerms] {
+      if {[string match *_port_clock_* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+    return 0
   }
 
   # The timing graph's pin of a database instance pin
