@@ -8,12 +8,15 @@ spike router that stands in the macro's notch and sends its output stream
 across the die to the next layer's engine. Everything here describes one copy.
 
 Unless a row names another run, the figures come from the top's fix
-database (commit a981115, run ``sce_top_fix_route_3``), its ``signoff`` run
-and the read-back of its hand-off views. That database is not signed off: it
-misses setup by 70.2 ps at SS on 26 endpoints and hold by 25.5 ps at FF on
-318, 51 pins miss the slew limit, and its port registers lie up to 57.6 ps
-from the mean at SS, so its timing and clock figures will change when these
-are closed.
+database of commit a981115 (run ``sce_top_fix_route_3``), its ``signoff`` run
+and the read-back of its hand-off views. The fix stage has since run again
+(commit 1e18e1f, run ``sce_top_fix_route_4``): on that database ``signoff``
+reads setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS on 15 and
+-6.6 ps at FF on 16, 23 slew pins, and port registers up to 53.5 ps from the
+mean at SS. Its hand-off views have not been built or read back, so the
+timing, clock and leakage figures below are the earlier database's. Neither
+database is signed off, and these figures will change when the misses are
+closed.
 
 Outline and notch
 =================

@@ -238,33 +238,126 @@ The hand-off's timing reports give the register clock arrival from the
 560.1 ps at FF, over 7,126 registers; setup -70.2 ps at SS and hold -25.5 ps
 at FF in function mode, as ``signoff`` reads them.
 
+The third version
+=================
+
+Read on the fix database of the second run (geometry of the routed nets, a
+scratch script): 30 of the 51 slew pins at SS sat on nets about 65 um long
+that cross a tile row (``u_tile_15``, ``u_tile_6``, ``u_tile_2``,
+``u_tile_0``). The tiles obstruct M1 to M6, and the route took these nets
+round the tile through the channel beside it, not over it on M7: 141 to 184
+um of wire, mostly M2 to M4, and 190 to 298 ps of slew. The second version
+had put the repeater at the tile's nearest edge, beside the driver or the
+load, where it split nothing. ``fix.tcl`` now (commit 1e18e1f):
+
+1. A repeater or clock copy whose point lies in a hard macro moves across
+   the wire's direction to the nearer side of the macro (``channel_point``):
+   half way along the detour, in the channel where the route goes. If that
+   point is in a macro too, it goes to the first macro's nearest edge as
+   before.
+2. A repeater takes the loads that lie nearer to its point on the line than
+   to the driver, not nearer to where it stands. (The first try of this
+   version chose by where it stood; beside a tile the repeater is farther
+   from the far load than the driver is, so it took nothing and 38 slew pins
+   were left after the repair. That run was stopped after its repair.)
+3. No clock copy on a net that feeds a port register branch
+   (``*_port_clock_*``): ``clock_tree_split_net_88`` is left unsplit
+   (``FLW-0949``), and its two loads keep their slew.
+
+Third run
+=========
+
+``make top-fix TOP_CORES=12`` at commit 1e18e1f on the kept ECO database
+(14:09 to 16:01, 1 h 52 min; the detailed route peaked at 19.9 GB). The
+repair, by the stage's own timing::
+
+   [INFO FLW-0994] 72 repeaters on long slow nets.
+   [INFO FLW-0995] 98 surplus hold buffers removed.
+   [WARNING FLW-0949] Clock net clock_tree_split_net_88 is over the slew limit but its driver's
+                      input net feeds a port register branch; not split.
+   [INFO FLW-0988] 8 clock nets over the slew limit split.
+   [INFO FLW-0990] after the edits: setup WNS -57.0 ps, hold WNS -34.3 ps, 47 slew and 0 capacitance violations
+   [INFO FLW-0990] after the repair: setup WNS 3.1 ps, hold WNS 3.0 ps, 2 slew and 0 capacitance violations
+   [INFO FLW-0998] 520 new or resized cells legalized.
+   [INFO FLW-0990] after legalization: setup WNS 3.1 ps, hold WNS 3.0 ps, 2 slew and 0 capacitance violations
+   [INFO FLW-0999] Fix routes 1087 nets again.
+   [INFO FLW-0954] 18903 of 68461 kept nets end on a pin away from its access point and are routed again.
+
+The two slew pins are the loads of the unsplit clock net
+(``clkbuf_2_3_0_clk_regs/A`` 195.7 ps, ``clkbuf_2_2_0_clk_regs/A`` 157.2
+ps). The incremental route ended with no violation and no DRT-1231 (15,254,
+1,514, 1,091, 51, 3, 2, 2, 0). Compared with the second run, 520 cells were
+legalized instead of 1,666 and 1,087 nets routed again instead of 3,192. The
+final report, on the flow's own extraction::
+
+   leakage recovery before: setup WNS -10.98, hold WNS -7.00, slew violations 23, capacitance violations 0
+   leakage recovery after: setup WNS -10.98, hold WNS -7.00, slew violations 23, capacitance violations 0
+   leakage recovery after: 60476 cells: RVT 55347 (91.5%) LVT 4771 (7.9%) SLVT 358 (0.6%)
+
+Sign-off of the third run
+=========================
+
+``signoff run signoff/sce_top.toml -j 8 --record`` on the fix database of
+the third run (run ``sce_top_fix_route_4``), with ``make -k checks-top
+flat-timing`` beside it. The open items, as ``signoff`` printed them::
+
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 23 pins over; worst clkbuf_2_3_0_clk_regs/A 0.193 ns (at most 0.15),
+                u_encoder/_10670_/A 0.1679 ns (at most 0.15)
+           fail slew/func/TT: 16 pins over; fail slew/func/FF: 16 pins over
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.010981 ns (at least 0), u_encoder/g_buffer[1].g_word[3].chunk_filling$_SDFFE_PP1P_/QN
+                to u_encoder/g_buffer[1].g_word[3].chunk[218]$_DFF_P_/D; 12 of 23955 endpoints miss, by 0.06686 ns in all
+           fail hold/func/SS: -0.007005 ns, u_gather/position[2]$_SDFFE_PP0P_/QN to
+                u_receiver/check_data[28]$_DFFE_PP_/SI; 15 of 23954 endpoints miss
+           fail hold/func/FF: -0.006574 ns, u_tile_11/fire_data[12] to
+                u_broadcast/g_column[5].return_data[28]$_DFF_P_/D; 16 of 23954 endpoints miss
+   OPEN  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.053529 ns (at most 0.04715), u_receiver/spare_beat[70]$_DFFE_PP_/CLK
+                at 0.9328, mean 0.8793; 40 of 227 port registers over
+
+Against the second run: setup -70.2 to -11.0 ps at SS (26 to 12 endpoints),
+hold at FF -25.5 to -6.6 ps (318 to 16 endpoints), hold at TT met (was -13.9
+ps on 37), slew pins at SS 51 to 23, port register skew 57.6 to 53.5 ps (119
+to 40 port registers over). The tile-crossing nets no longer appear among
+the slew pins; what is left is the unsplit clock net, encoder and spike
+buffer nets at 150 to 168 ps, the encoder's ``chunk_filling`` fan-out on
+setup, and hold on port register paths (the receiver's ``check_data`` scan
+input behind the late receiver branch) and on a tile's ``fire_data`` into
+the broadcast's return registers. The receiver's port registers still
+arrive late: removing the copy took 4 ps of the 12.5, so the rest of the
+skew is not that copy's.
+
+The verdict::
+
+   SIGNOFF OPEN sce_top (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+``drc`` (658 of 3,290 windows judged, 4,201 s beside the second pass),
+``levels``, ``lvs``, ``ir`` (VDD 1.32%, VSS 1.11%), ``rtl``, ``routing``,
+``equiv``, ``gatesim`` and the other checks pass. Own checks: scan shift
+passes on all 36 chains, the four-state reset check passes, Vt mix RVT 91.5%
+and SLVT 0.6% (29.81 uW of the top's own cells at TT), flat timing fails::
+
+   mode   corner setup WNS   setup TNS failing  hold WNS    hold TNS failing
+   func   SS         -11.0       -66.9      12      -7.0       -41.0      15
+   shift  SS        8500.1         0.0       0      -7.0       -41.0      15
+   func   FF         161.5         0.0       0      -8.7      -150.0      61
+   shift  FF        8978.0         0.0       0      -8.7      -156.5      63
+
+The hand-off of this database was not built in this run.
+
 What is next
 ============
 
-Read on the fix database after the run: the worst setup net runs from
-``u_encoder/wire37454`` at y = 213.8 um across ``u_tile_6`` (y = 150.96 to
-211.07 um) to its load at y = 141.2 um. The repeater's midway point (y =
-177.5 um) lay in the tile, whose lower edge was nearer, so it went to
-y = 148.5 um beside the load. The membrane SRAM's stub copy was to stand
-midway between ``u_membrane_13_clock_stub`` (358.2, 253.3 um) and
-``wire29038`` (313.1, 318.1 um) and went to (336.2, 253.5 um), a macro edge
-beside the stub.
-
-- A net that crosses a tile needs its crossing on the upper layers, or a
-  repeater at the macro edge on each side of the crossing; a repeater or
-  copy whose point lies in a macro is put at the free point of the
-  driver-load line nearest it, not at the macro's nearest edge, and left
-  out where that point is within a few um of the driver or the load.
-- Port register skew: on the same clock path at SS (late arrivals),
-  ``u_receiver/spare_beat[70]`` is clocked at 994.2 ps on the ECO database
-  and 1,003.2 ps on the fix database. The difference starts at
-  ``clkbuf_1_1_3_clk_regs``, whose output net went from 3 loads and 8.7 fF to
-  4 loads and 25.8 fF: the stage's copy of ``clock_tree_split_buffer_88``
-  hangs on that net, which also feeds the receiver's port branch
-  (``receiver_port_clock_0`` to ``_15``). A clock copy must not load a net
-  that feeds a port branch, or the port branches are measured and
-  re-balanced after the stage's clock edits, as the ECO does
-  (``flow/sce_top/port_clock.tcl``), before the repair.
-- Then the stage again from the ECO database, its second pass
-  (``make top-close``) if the route moves the figures once more, and
-  sign-off.
+- Port register skew: measure each port branch against the register mean
+  after the fix stage's clock edits and re-balance the branches there
+  (``flow/sce_top/port_clock.tcl``), as the ECO does; the stage does not
+  judge the skew today.
+- The clock net ``clock_tree_split_net_88``: split it without loading the
+  port branch's parent net, for example with a copy driven from a new
+  buffer on that net's own driver input, or re-balance after the split.
+- The last setup, hold and slew misses are few and small: the second pass
+  of the stage on the fix route's own parasitics (``make top-close``) was
+  started on this database; its result and sign-off decide whether it joins
+  ``make signoff``.

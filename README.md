@@ -14,37 +14,39 @@ an L-shaped outline.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS (27 passed, last
 on the rebuilt tile with `signoff` 1.6d, run `rebuild_3_tile`). The top's
-final database is now the fix stage's (`make top-fix`,
-`flow/sce_top/fix.tcl`): after the ECO, it repairs on the ECO route's own
-parasitics and routes only the nets it changes, plus those that the first
-route left with a truncated end on a pin (`flow/sce_top/route_prep.tcl`, the
-cause of the DRT-1231 stops). Its incremental route now ends with no
-violation. `signoff` on it (run `sce_top_fix_route_3`, commit a981115,
-SIGNOFF OPEN, 26 passed, open only on its pending rows `slack`, `clocks` and `electrical`) reads, against the release run on the ECO database:
+final database is the fix stage's (`make top-fix`, `flow/sce_top/fix.tcl`):
+after the ECO, it repairs on the ECO route's own parasitics and routes only
+the nets it changes, plus those that the first route left with a truncated
+end on a pin (`flow/sce_top/route_prep.tcl`, the cause of the DRT-1231
+stops). Its incremental route ends with no violation. Its third version
+(commit 1e18e1f) puts a repeater or clock copy whose point lies in a tile
+beside the tile across the wire, in the channel where the route goes round
+it, and keeps clock copies off the net that feeds the receiver's port
+branch. `signoff` on it (run `sce_top_fix_route_4`, commit 1e18e1f,
+SIGNOFF OPEN, 26 passed, open only on its pending rows `slack`, `clocks` and `electrical`; DRC, LVS, IR, routing, rtl and equiv pass) reads, against the release run on the ECO database and the
+fix stage's second version:
 
-| Top, `signoff` | release run (ECO database) | fix database (`sce_top_fix_route_3`) |
-|---|---|---|
-| setup at SS | -83.4 ps, 140 endpoints | -70.2 ps, 26 endpoints |
-| hold at FF | -23.3 ps, 145 endpoints | -25.5 ps, 318 endpoints |
-| hold at SS | -7.5 ps, 5 endpoints | -2.7 ps, 3 endpoints |
-| slew pins at SS | 158 | 51 |
-| clock slew at TT | 61.9 ps on one pin | met |
-| port register skew | met | 57.6 ps at SS against 47.15 |
-| flat timing | setup -71.4 ps SS, hold -23.3 ps FF | setup -70.2 ps SS on 26, hold -26.3 ps FF on 365 |
+| Top, `signoff` | release run (ECO database) | fix, second version (`sce_top_fix_route_3`) | fix, third version (`sce_top_fix_route_4`) |
+|---|---|---|---|
+| setup at SS | -83.4 ps, 140 endpoints | -70.2 ps, 26 endpoints | -11.0 ps, 12 endpoints |
+| hold at FF | -23.3 ps, 145 endpoints | -25.5 ps, 318 endpoints | -6.6 ps, 16 endpoints |
+| hold at SS | -7.5 ps, 5 endpoints | -2.7 ps, 3 endpoints | -7.0 ps, 15 endpoints |
+| slew pins at SS | 158 | 51 | 23 |
+| clock slew at TT | 61.9 ps on one pin | met | met |
+| port register skew | met | 57.6 ps at SS against 47.15 | 53.5 ps at SS on 40 of 227 |
+| flat timing | setup -71.4 ps SS, hold -23.3 ps FF | setup -70.2 ps SS, hold -26.3 ps FF | setup -11.0 ps SS on 12, hold -7.0 ps SS, -8.7 ps FF on 61 |
 
-The stream input misses and the clock slew pin are gone (run record
-`sce_top_close`). What is left comes mostly from where the fix stage puts a
-buffer on a net that crosses a tile: a repeater meant for the middle of the
-wire lands at the macro's edge beside the load (the worst setup path; the
-slew pins are not yet traced one by one), and the copy on the membrane SRAM 13's clock stub added a
-buffer's delay without shortening its wire (the hold misses at FF). A clock
-copy of the stage loads the net that feeds the receiver's port branch, whose
-registers arrive 9 ps later at SS than on the ECO database, which was near
-the limit. The
-stage's own estimates did not show these, because a placement estimate runs
-straight across the macro. The next steps are in the record. Every miss
-stands in `signoff/pending`. Figures name the run in `runs/` that made them,
-and figures that rest on the SRAMs' typical-only views are estimates.
+What is left (run record `sce_top_close`, "Sign-off of the third run"): an
+encoder word's `chunk_filling` fan-out on setup; hold on the receiver's
+port registers, whose branch arrives late, and on a tile's `fire_data` into
+the broadcast's return registers; the two loads of a clock net that the
+stage leaves unsplit (193 ps at SS) and encoder and spike buffer nets at 150
+to 168 ps; and the port register skew, which the stage neither measures nor
+re-balances after its clock edits. The fix stage's second pass on the fix
+route (`make top-close`, not part of `make signoff`) was started on this
+database; it is not yet signed off. Every miss stands in `signoff/pending`.
+Figures name the run in `runs/` that made them, and figures that rest on the
+SRAMs' typical-only views are estimates.
 
 **Release run.** A clone of commit 5e07b28 with an empty build folder
 rebuilt the tile and the top through route, final report and ECO: the
@@ -88,38 +90,40 @@ signal nets routed again).
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -70.2 ps on 26 endpoints, `signoff` (`sce_top_fix_route_3`); -83.4 ps on 140 in the release run (ECO database) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -25.5 ps on 318 endpoints, `signoff` (`sce_top_fix_route_3`); -23.3 ps on 145 in the release run |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -2.7 ps at SS on 3 endpoints (the function mode's paths), `signoff` (`sce_top_fix_route_3`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -11.0 ps on 12 endpoints, `signoff` (`sce_top_fix_route_4`); -83.4 ps on 140 in the release run (ECO database) |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -6.6 ps on 16 endpoints, `signoff` (`sce_top_fix_route_4`); -23.3 ps on 145 in the release run |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.0 ps at SS on 15 endpoints and -6.6 ps at FF on 16 (the function mode's paths), `signoff` (`sce_top_fix_route_4`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 57.6 ps at SS on 119 of 227 port registers, `signoff` (`sce_top_fix_route_3`); met at every corner in the release run |
-| Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_3`); 61.9 ps on 1 encoder pin in the release run |
-| Flat timing across the hierarchy | clean | open: `sce_top_fix_route_3`, setup -70.2 ps at SS on 26 endpoints, hold -2.7 ps at SS and -26.3 ps at FF (365 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 53.5 ps at SS on 40 of 227 port registers, `signoff` (`sce_top_fix_route_4`); met at every corner in the release run |
+| Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_4`); 61.9 ps on 1 encoder pin in the release run |
+| Flat timing across the hierarchy | clean | open: `sce_top_fix_route_4`, setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS (15 endpoints) and -8.7 ps at FF (61 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the fix stage and recovery: RVT 91.9%, SLVT 0.5% (`sce_top_fix_route_3`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.5 uW after the fix stage and recovery (`sce_top_fix_route_3`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the fix stage and recovery: RVT 91.5%, SLVT 0.6% (`sce_top_fix_route_4`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
+| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.8 uW after the fix stage and recovery (`sce_top_fix_route_4`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
 | Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.11%, `signoff` (`sce_top_fix_route_3`; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_fix_route_3`, as in the release run); LVS passes |
-| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_3`) |
-| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the fix netlist (`sce_top_fix_route_3`) |
+| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.11%, `signoff` (`sce_top_fix_route_4`; estimate: SRAM power from the specification) |
+| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_fix_route_4`); LVS passes |
+| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_4`) |
+| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the fix netlist (`sce_top_fix_route_4`) |
 | Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
 and mutant bars at both levels. On the top's fix database `signoff` (run
-`sce_top_fix_route_3`) passes `equiv` (tile scan chains joined in the RTL),
+`sce_top_fix_route_4`) passes `equiv` (tile scan chains joined in the RTL),
 `rtl`, `gatesim`, `parasitics`, `power`, `ir`, `lvs`, `routing`, `grid`,
-`macros` and the clock slew at TT; DRC passes on its 658 judged windows and `levels` passes against the tile's run. Open at
-the top: setup, hold, signal slew, port register skew and flat timing. `make
-handoff` builds both levels' views from the top's final database (now the
-fix stage's); the hand-off of the release run's ECO database read back
-within 0.32 ps on all 916 port figures at SS, TT and FF (run record
-`release_1_0`), and the fix database's views have not yet been built and read
-back. The order of work is in the run record `sce_top_close` (What is next).
+`macros` and the clock slew at TT; DRC passes on its 658 judged windows and
+`levels` passes against the tile's run. Scan shift (36 chains), the
+four-state reset check and the Vt mix pass on its netlist. Open at the top:
+setup, hold, signal slew, port register skew and flat timing. `make handoff`
+builds both levels' views from the top's final database (the fix stage's);
+the views of the second version's fix database (`sce_top_fix_route_3`) read
+back within 0.32 ps on all 916 port figures at SS, TT and FF, and those of
+the present one have not yet been built. The order of work is in the run
+record `sce_top_close` (What is next).
 
 ## RTL freeze
 
