@@ -8,15 +8,12 @@ spike router that stands in the macro's notch and sends its output stream
 across the die to the next layer's engine. Everything here describes one copy.
 
 Unless a row names another run, the figures come from the top's fix
-database of commit a981115 (run ``sce_top_fix_route_3``), its ``signoff`` run
-and the read-back of its hand-off views. The fix stage has since run again
-(commit 1e18e1f, run ``sce_top_fix_route_4``): on that database ``signoff``
-reads setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS on 15 and
--6.6 ps at FF on 16, 23 slew pins, and port registers up to 53.5 ps from the
-mean at SS. Its hand-off views have not been built or read back, so the
-timing, clock and leakage figures below are the earlier database's. Neither
-database is signed off, and these figures will change when the misses are
-closed.
+database (commit 1e18e1f, run ``sce_top_fix_route_4``), its ``signoff`` run
+and the read-back of its hand-off views (built at commit fcd3a5a). That
+database is not signed off: it misses setup by 11.0 ps at SS on 12 endpoints
+and hold by 7.0 ps at SS on 15 and 6.6 ps at FF on 16, 23 pins miss the slew
+limit, and its port registers lie up to 53.5 ps from the mean at SS, so its
+timing and clock figures will change when these are closed.
 
 Outline and notch
 =================
@@ -91,16 +88,16 @@ out of what the macro leaves in practice.
 Figure                              Value           Run
 ==================================  ==============  ==================
 static drop in the tile, VDD / VSS  0.71% / 0.64%   ``sce_tile_recovery``
-static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_3``
+static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_4``
 left for the chip, VDD / VSS        0.97% / 1.25%
 workload power at TT                243 mW          ``sce_top_signoff``
-leakage at TT                       3.15 mW         ``sce_top_fix_route_3``,
+leakage at TT                       3.15 mW         ``sce_top_fix_route_4``,
                                                     ``sce_tile_rebuild_2``
 ==================================  ==============  ==================
 
 The top's drop and the power rest on 1.5 mW for each membrane macro and
 0.6 mW for each list macro, as the specification sets them, so they are
-estimates. The leakage is the top's own cells (29.5 uW after leakage
+estimates. The leakage is the top's own cells (29.8 uW after leakage
 recovery), 16 tiles of 17.7 uW and the SRAMs' 2,836 uW from their typical
 views. The workload power was last measured on an earlier build of the top.
 
@@ -117,9 +114,9 @@ take the macro's insertion delay as that mean:
 Corner  Mean register arrival       Earliest / latest register
         from the pin                from the pin
 ======  ==========================  ==========================
-SS      878 ps                      713 / 1,041 ps
-TT      674 ps                      549 / 804 ps
-FF      560 ps                      457 / 674 ps
+SS      879 ps                      714 / 1,039 ps
+TT      676 ps                      550 / 803 ps
+FF      562 ps                      458 / 673 ps
 ======  ==========================  ==========================
 
 The figures are timed over the top's 7,126 registers from the ``clk`` port,

@@ -345,7 +345,21 @@ and SLVT 0.6% (29.81 uW of the top's own cells at TT), flat timing fails::
    func   FF         161.5         0.0       0      -8.7      -150.0      61
    shift  FF        8978.0         0.0       0      -8.7      -156.5      63
 
-The hand-off of this database was not built in this run.
+Hand-off of the third run's database
+====================================
+
+``make -j2 handoff handoff-readback`` at commit fcd3a5a (clean tree), from
+the fix database and sign-off's SPEF, beside the second pass's route. The
+read-back::
+
+   view_readback: PASS, 916 figures compared, 0 beyond 1.0 ps or unmatched     (SS, TT and FF)
+   setup  largest difference, view less routed: -0.32 ps at scan_in[18],fall  (TT; -0.31 ps at SS, -0.22 ps at FF)
+   LEF sce_top: size 699.030 x 466.020 um, class BLOCK
+   LEF signal pins: 231, shapes by layer: M4=156, M5=75
+
+Register clock arrival from the ``clk`` pin, from the hand-off's timing
+reports: mean 879.3 ps at SS (714.2 to 1,038.9), 675.6 ps at TT and 562.4 ps
+at FF, over 7,126 registers.
 
 What is next
 ============
