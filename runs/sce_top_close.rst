@@ -361,6 +361,35 @@ Register clock arrival from the ``clk`` pin, from the hand-off's timing
 reports: mean 879.3 ps at SS (714.2 to 1,038.9), 675.6 ps at TT and 562.4 ps
 at FF, over 7,126 registers.
 
+Second pass on the third run's database
+=======================================
+
+``make top-close TOP_CORES=12`` (``flow/sce_top/close.mk``) at commit
+1e18e1f on the fix database, beside that database's sign-off and hand-off
+(16:18 to 18:43). By the stage's own timing it read the fix database as
+``signoff`` did (setup -11.0 ps, hold -7.0 ps, 23 slew pins), then put in 4
+repeaters, split no clock net (``clock_tree_split_net_88`` left as before),
+and read +3.0 / +3.1 ps after legalization with 2 slew pins (133 cells
+legalized, 269 nets and 18,649 split-pin nets routed again; the route ended
+with 0 violations). Final report: setup -7.70 ps, hold -0.18 ps, 3 slew pins.
+
+Only ``signoff run --only slack,electrical,clocks`` ran on it, from a
+scratch copy of ``signoff/sce_top.toml`` pointed at the close variant (not
+committed; its verdict reads FAIL because the pending rows name
+``sce_top``), so this is not a sign-off of the close database::
+
+   fail setup/func/SS: -0.007703 ns, u_spike_buffer/fill_bank$_SDFFE_PN0P_/QN to
+        u_spike_buffer/u_bank0_high/macro/addr_in[1]; 4 of 23955 endpoints miss
+   fail hold/func/FF: -0.000178 ns, u_broadcast/fire_data[212]$_DFF_P_/QN to
+        u_encoder/g_buffer[1].g_word[1].chunk[77]$_DFF_P_/D; 1 of 23954 endpoints miss
+   fail slew/func/SS: 3 pins over; worst clkbuf_2_3_0_clk_regs/A 0.1928 ns, wire27330/A 0.1708 ns
+   fail port_skew/func/SS/clk: 0.054343 ns (at most 0.04715); 55 of 227 port registers over
+
+The second pass takes setup from -11.0 to -7.7 ps, hold at FF from -6.6 to
+-0.2 ps and hold at SS to met, and slew from 23 to 3 pins, two of them the
+unsplit clock net's loads. The port register skew does not move. DRC, LVS,
+the own checks and flat timing were not run on it.
+
 What is next
 ============
 
@@ -371,7 +400,8 @@ What is next
 - The clock net ``clock_tree_split_net_88``: split it without loading the
   port branch's parent net, for example with a copy driven from a new
   buffer on that net's own driver input, or re-balance after the split.
-- The last setup, hold and slew misses are few and small: the second pass
-  of the stage on the fix route's own parasitics (``make top-close``) was
-  started on this database; its result and sign-off decide whether it joins
-  ``make signoff``.
+- The second pass (``make top-close``) leaves 4 setup endpoints (-7.7 ps,
+  the spike buffer's ``fill_bank`` into an SRAM address) and one hold
+  endpoint (-0.2 ps): run the full sign-off and the own checks on it, and
+  if it holds, make the close variant the top's final database in ``make
+  signoff``.

@@ -43,8 +43,11 @@ the broadcast's return registers; the two loads of a clock net that the
 stage leaves unsplit (193 ps at SS) and encoder and spike buffer nets at 150
 to 168 ps; and the port register skew, which the stage neither measures nor
 re-balances after its clock edits. The fix stage's second pass on the fix
-route (`make top-close`, not part of `make signoff`) was started on this
-database; it is not yet signed off. Every miss stands in `signoff/pending`.
+route (`make top-close`, not part of `make signoff`) ran on this database;
+only `signoff`'s slack, electrical and clocks checks ran on its result
+(setup -7.7 ps at SS on 4 endpoints, hold -0.2 ps at FF on 1, 3 slew pins,
+port register skew 54.3 ps), so it is not signed off (run record
+`sce_top_close`, "Second pass on the third run's database"). Every miss stands in `signoff/pending`.
 Figures name the run in `runs/` that made them, and figures that rest on the
 SRAMs' typical-only views are estimates.
 
