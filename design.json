@@ -52,7 +52,8 @@
       "+test=saturation",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

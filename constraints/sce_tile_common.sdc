@@ -42,14 +42,18 @@ set_input_delay {*}$outside -max 350 [get_ports {ev_* cfg_*}]
 set_input_delay {*}$outside -min 20 [get_ports {ev_* cfg_*}]
 
 # South edge: membrane macro
-# Write side: 55 ps of setup (50 ps +10%), the macro clock 60 ps ahead of ours, and 185 ps of route.
-set_output_delay {*}$outside -max 300 [get_ports {mem_ce mem_we mem_addr* mem_wdata*}]
-# The macro's 55 ps of hold ends 5 ps before our edge because of its early clock.
+# The top builds the macro's clock TOP_MEMBRANE_CLOCK_LEAD (100 ps) ahead of this tile's registers
+# and holds it within TOP_MEMBRANE_CLOCK_SPREAD (40 ps) at SS, so the lead lies between 60 and 140 ps.
+# Write side: 55 ps of setup (50 ps +10%), a lead of up to 140 ps, and 185 ps of route.
+set_output_delay {*}$outside -max 380 [get_ports {mem_ce mem_we mem_addr* mem_wdata*}]
+# The macro's 55 ps of hold ends 5 ps before our edge with the smallest lead, 60 ps.
 set_output_delay {*}$outside -min 0 [get_ports {mem_ce mem_we mem_addr* mem_wdata*}]
-# Read side: data leaves 240 ps (218 ps +10%) after a clock 60 ps early, and 120 ps is left for the route.
+# Read side: data leaves 240 ps (218 ps +10%) after a clock at least 60 ps early, and 120 ps is
+# left for the route.
 set_input_delay {*}$outside -max 300 [get_ports mem_rdata*]
-# The earliest change is 60 ps early plus 196 ps (218 ps -10%), 136 ps after our edge. We keep 100 ps.
-set_input_delay {*}$outside -min 100 [get_ports mem_rdata*]
+# The earliest change is up to 140 ps early plus 196 ps (218 ps -10%), 56 ps after our edge. We
+# keep 50 ps.
+set_input_delay {*}$outside -min 50 [get_ports mem_rdata*]
 
 # South edge: fire bits
 # The top's return registers stand just below the tile row, so 350 ps covers their setup and the route.

@@ -5,6 +5,8 @@
 module sce_output_list (
     input  wire        clk,
     input  wire        rst_n,
+    // One cycle ahead of rst_n, so that m_axis_tvalid is low from the list's first reset cycle
+    input  wire        port_rst_n,
 
     input  wire        write_valid,
     input  wire [63:0] write_data,
@@ -201,6 +203,8 @@ module sce_output_list (
         end else if (prefetch_pop) begin
             skid_valid <= 1'b1;
         end
+        if (!port_rst_n)
+            m_axis_tvalid <= 1'b0;
         if (prefetch_pop) begin
             skid_data <= prefetch_data[prefetch_head];
             skid_keep <= prefetch_keep[prefetch_head];

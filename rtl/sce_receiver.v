@@ -6,6 +6,8 @@
 module sce_receiver (
     input  wire        clk,
     input  wire        rst_n,
+    // One cycle ahead of rst_n, so that s_axis_tready is low from the receiver's first reset cycle
+    input  wire        port_rst_n,
 
     input  wire [63:0] s_axis_tdata,
     input  wire [7:0]  s_axis_tkeep,
@@ -93,6 +95,8 @@ module sce_receiver (
             spare_full <= spare_full_next;
             s_axis_tready <= !spare_full_next;
         end
+        if (!port_rst_n)
+            s_axis_tready <= 1'b0;
     end
 
     always @(posedge clk) begin

@@ -115,6 +115,7 @@ module sce_top (
     sce_receiver u_receiver (
         .clk            (clk),
         .rst_n          (hub_rst_n),
+        .port_rst_n     (rst_sync_n),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tkeep   (s_axis_tkeep),
         .s_axis_tvalid  (s_axis_tvalid),
@@ -811,6 +812,7 @@ module sce_top (
     sce_output_list u_output_list (
         .clk            (clk),
         .rst_n          (list_rst_n),
+        .port_rst_n     (rst_sync_n),
         .write_valid    (list_valid),
         .write_data     (list_data),
         .write_last     (list_last),

@@ -106,6 +106,8 @@ module sce_tb;
   bit failed;
   int release_cycle;
   bit first_ready_seen;
+  int drop_cycle;
+  int reset_number;
 
   int in_index;
   bit in_pending;
@@ -761,6 +763,96 @@ module sce_tb;
     run_case();
   endtask
 
+  // Stream ports across a reset
+  // The source keeps TVALID high and the sink raises TREADY from cycle 1 on, so that a beat taken by
+  // either port while its logic is in reset is seen. Cycle 1 follows the first edge that samples rst_n
+  // low, and the logic is in reset from cycle 3.
+  task automatic drop_reset();
+    reset_number++;
+    $display("reset %0d at cycle %0d: stream beat %0d, output beat %0d", reset_number, cycle, in_index, out_index);
+    rst_n = 1'b0;
+    drop_cycle = cycle;
+    while (cycle - drop_cycle < RESET_CYCLES) begin
+      @(negedge clk);
+      cycle++;
+      m_axis_tready = 1'b1;
+      drive_source();
+      #(1ps);
+      if (cycle - drop_cycle >= 3 && s_axis_tvalid && s_axis_tready)
+        fail($sformatf("s_axis handshake in cycle %0d after rst_n fell (reset %0d, stream beat %0d)", cycle - drop_cycle, reset_number, in_index));
+      if (cycle - drop_cycle >= 3 && m_axis_tvalid && m_axis_tready)
+        fail($sformatf("m_axis handshake in cycle %0d after rst_n fell (reset %0d, output beat %0d)", cycle - drop_cycle, reset_number, out_index));
+      take_output();
+      take_input();
+    end
+  endtask
+
+  // The source offers beat index from the release on, and it must move in cycle 4.
+  task automatic release_reset(int index, int hold);
+    in_index = index;
+    in_pending = 1'b0;
+    hold_index = hold;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    while (cycle - release_cycle < 3) begin
+      @(negedge clk);
+      cycle++;
+      drive_source();
+      #(1ps);
+      if (s_axis_tvalid && s_axis_tready)
+        fail($sformatf("s_axis handshake in cycle %0d after rst_n rose (reset %0d)", cycle - release_cycle, reset_number));
+      if (m_axis_tvalid && m_axis_tready)
+        fail($sformatf("m_axis handshake in cycle %0d after rst_n rose (reset %0d)", cycle - release_cycle, reset_number));
+      take_input();
+    end
+
+    cycle_step();
+    if (in_index != index + 1)
+      fail($sformatf("stream beat %0d not taken in cycle 4 after rst_n rose (reset %0d)", index, reset_number));
+  endtask
+
+  // Resets under traffic on both streams
+  task automatic run_reset_ports_test();
+    int first;
+    int offset [4] = '{1, 4, 9, 22};
+
+    // First step of the case only, to keep the run short
+    load_case("reset_post", 1'b0);
+    stream_count = spike_last[0] + 1;
+    expect_count = packet_last_beat[0] + 1;
+    step_count = 1;
+    first = spike_first[0];
+    if (packet_last_beat[0] - packet_first_beat[0] < 4 || spike_last[0] - first < offset[3] + 4)
+      fail("reset_post case too small for the port resets");
+    clear_state();
+    reset_number = 0;
+
+    // Output side, with step 0 ended behind a stalled sink
+    stall_after_beat = 0;
+    while (!(done_count == 1 && m_axis_tvalid))
+      cycle_step();
+    drop_reset();
+    clear_state();
+    release_reset(first, first + 1);
+
+    // Input side, at several beats into the spike packet
+    for (int r = 0; r < 4; r++) begin
+      while (step_busy)
+        cycle_step();
+      hold_index = STREAM_DEPTH;
+      while (in_index < first + offset[r])
+        cycle_step();
+      drop_reset();
+      if (r < 3)
+        release_reset(first, first + 1);
+    end
+
+    // Step 0 again, from its configuration packet
+    clear_state();
+    release_reset(0, STREAM_DEPTH);
+    run_case();
+  endtask
+
   // Main sequence
   initial begin
     failed = 1'b0;
@@ -844,6 +936,7 @@ module sce_tb;
         ready_percent = 75;
         strobe_policy = OVERLAP;
       end
+      "reset_ports": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     packet_policy = strobe_policy == MIXED ? AFTER_TLAST : strobe_policy;
@@ -852,6 +945,8 @@ module sce_tb;
     apply_reset(1'b0);
     if (test_name == "reset") begin
       run_reset_test();
+    end else if (test_name == "reset_ports") begin
+      run_reset_ports_test();
     end else begin
       if (test_name == "random")
         load_case($sformatf("random%0d", seed), 1'b0);

@@ -393,7 +393,20 @@ proc ::gate_balance::balance_branches {label tolerance pad_delay settle {start "
       [error_line $errors] ps; $added pads added."
     uplevel #0 $settle
   }
+  set membrane_errors [branch_errors membrane $insertion]
   utl::info FLW 970 "Clock branches on $label parasitics at the end: tiles and list macros\
     [error_line [branch_errors {tile list} $insertion]] ps, membrane macros\
-    [error_line [branch_errors membrane $insertion]] ps."
+    [error_line $membrane_errors] ps."
+  # The tile's mem_ port budgets hold for a lead of TOP_MEMBRANE_CLOCK_LEAD +/- TOP_MEMBRANE_CLOCK_SPREAD.
+  set outside {}
+  foreach entry $membrane_errors {
+    lassign $entry name error
+    if {abs($error) > $::env(TOP_MEMBRANE_CLOCK_SPREAD)} {
+      lappend outside "$name [format %.0f [expr {$::env(TOP_MEMBRANE_CLOCK_LEAD) - $error}]]"
+    }
+  }
+  if {[llength $outside] > 0} {
+    utl::error FLW 978 "Membrane macro leads outside $::env(TOP_MEMBRANE_CLOCK_LEAD) +/-\
+      $::env(TOP_MEMBRANE_CLOCK_SPREAD) ps, the tile's mem_ port budgets: [join $outside {, }] ps."
+  }
 }
