@@ -11,7 +11,8 @@ all: tile-views
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_WORK = $(CURDIR)/build/sce_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/sce_tile/base
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: under make -j its copy steps look for a stage's SDC before the stage writes it.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce_tile/config.mk \
 	WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(NUM_CORES) \

@@ -6,7 +6,8 @@ TOP_VIEWS ?= $(CURDIR)/build/views
 # cores, which leaves three for the tile's sign-off beside the top's first stages. Results repeat
 # exactly only at a fixed thread count.
 TOP_CORES ?= 12
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: under make -j its copy steps look for a stage's SDC before the stage writes it.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/sce_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_CORES) \
