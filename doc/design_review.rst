@@ -52,8 +52,8 @@ reading of an RTL change made after the freeze against the requirements.
    * - R7
      - medium
      - About 4,700 macro inputs each need 2 or 3 hold buffers at FF.
-     - The 22 macros get their own clock branch about 60 ps ahead of the register leaves.
-     - top clock tree and hold repair run (hold buffers counted), hold slack at FF; the first tree (run ``sce_top_cts``) does not meet it yet
+     - The 22 macros get their own clock branches. The six spike buffer and output list macros lead the top's registers by about 60 ps, and the 16 membrane macros lead their tile's registers by 100 ps, held to 60 to 140 ps at SS, the range of the tile's ``mem_`` budgets.
+     - top clock tree and hold repair run (hold buffers counted), hold slack at FF; the first tree (run ``sce_top_cts``) does not meet it yet. Global route stops (FLW-0978) if a membrane macro's lead lies outside 60 to 140 ps.
    * - S1
      - high
      - Reads at 0, 4, 8, 12 and writes 5 cycles later collide with the next row's first read when markers are 17 cycles apart.

@@ -82,14 +82,15 @@ other supply pin and a single supply domain.
 
 The specification allows 3% of static drop on each rail. It gives the tile 1%
 and the top 2%, which leaves the chip nothing, so the chip's share must come
-out of what the macro leaves in practice.
+out of what the macro leaves in practice. The drops of the two levels add, so
+the chip is left 3% less the tile's and the top's drop on each rail.
 
 ==================================  ==============  ==================
 Figure                              Value           Run
 ==================================  ==============  ==================
-static drop in the tile, VDD / VSS  0.71% / 0.64%   ``sce_tile_recovery``
+static drop in the tile, VDD / VSS  0.64% / 0.83%   ``sce_tile_reset``
 static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_4``
-left for the chip, VDD / VSS        0.97% / 1.25%
+left for the chip, VDD / VSS        1.04% / 1.06%
 workload power at TT                243 mW          ``sce_top_signoff``
 leakage at TT                       3.15 mW         ``sce_top_fix_route_4``,
                                                     ``sce_tile_rebuild_2``
@@ -138,37 +139,41 @@ Reset
 chip can drive it from any clock domain or none. Inside the macro its route to
 the synchronizer is held to one period (943 ps), whatever the clock latency,
 and it has no hold requirement. The clock must run during reset, and
-``rst_n`` must stay low for at least 8 cycles. After that the sequence is the
-one in the interface specification (Reset):
+``rst_n`` must stay low for at least 8 cycles. After release the sequence is the
+one in the interface specification (Reset), where cycle 1 is the cycle after
+the first rising edge that samples ``rst_n`` high:
 
-=====================================  ===========================================
-Cycle after the first rising edge      Event
-that samples ``rst_n`` high
-=====================================  ===========================================
-3                                      the top's logic leaves reset, and
-                                       ``s_axis_tready`` may rise
-4                                      the tiles' input registers leave reset,
-                                       and take an event or a configuration beat
-5                                      the rest of each tile leaves reset, behind
-                                       the tile's own reset register
-305 (from ``rst_n`` rising)            the membrane clear ends, and configuration
-                                       packets are taken
-=====================================  ===========================================
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+3      the top's logic leaves reset
+4      ``s_axis_tready`` is first high, so a spike beat or a strobe can be
+       taken, and the tiles' input registers leave reset
+5      the rest of each tile leaves reset, behind the tile's own reset
+       register
+304    last cycle with ``step_busy`` high, at the end of the membrane clear
+306    first cycle in which a configuration beat beyond the two in the skid
+       buffer can be taken
+=====  ======================================================================
 
-The table follows the interface specification (Reset). The four-state reset
-check of the rebuilt tile (run ``sce_tile_reset``) sends the membrane clear
-in the first cycle out of reset and checks all 256 words. A spike packet and
-a strobe can be taken from the first cycle with ``s_axis_tready`` high.
+The interface specification (Reset) also gives the cycles in which the ports
+stop after ``rst_n`` falls. A reset cuts a packet in flight on either stream
+without TLAST. Both streams take ``rst_n`` as their AXI4-Stream reset, so the
+chip must reset the spike router and the next layer's engine with this engine. The four-state reset check of the rebuilt
+tile (run ``sce_tile_reset``) sends the membrane clear in the first cycle out
+of reset and checks all 256 words.
 
 Scan
 ====
 
-All 36 chains shift at 100 MHz with ``scan_en`` high. ``scan_en`` must be low
-in function mode, where the macro is timed with it held at 0. In shift mode it
-has the scan data's budget of 350 ps, and capture at the function clock is not
-constrained. The chip's scan controller drives
-``scan_en`` and every ``scan_in`` bit and reads every ``scan_out`` bit, all on
-the west edge.
+All 36 chains shift at 100 MHz with ``scan_en`` high, and ``scan_en`` must be
+low in function mode. It is a static mode pin. Both modes hold it constant by
+case analysis, at the tile and at the top, so no sign-off run and no hand-off
+view times it. The flow repairs its net for ten function-mode cycles (9.4 ns),
+so the chip must change it only while ``clk`` is stopped, at least 10 ns after
+the last rising edge and before the next. Capture at the function clock is not
+constrained. The chip's scan controller drives ``scan_en`` and every
+``scan_in`` bit and reads every ``scan_out`` bit, all on the west edge.
 
 =====================  ======  =========================================  ==================
 Ports                  Chains  Flops in each                              Run
@@ -206,16 +211,17 @@ Ports                                          Dir  Max (ps)    Min (ps)    Driv
 ``step_start``                                 in   420         0           BUFx4_ASAP7_75t_R
 ``step_busy``, ``step_done``,                  out  420         0           10 fF
 ``step_overflow``, ``step_error``
-``scan_en``, ``scan_in``                       in   350         0           BUFx4_ASAP7_75t_R
+``scan_in``                                    in   350         0           BUFx4_ASAP7_75t_R
+``scan_en``                                    in   none        none        BUFx4_ASAP7_75t_R
 ``scan_out``                                   out  350         0           10 fF
 ``rst_n``                                      in   none        none        BUFx4_ASAP7_75t_R
 =============================================  ===  ==========  ==========  ==================
 
 ``scan_in`` and ``scan_out`` carry no data in function mode and are timed in
-shift mode alone, and ``rst_n`` is asynchronous (see Reset). A weaker driver
-or a heavier load than the table's comes out of the macro's side of the
-budget. The 20 fF on the output stream stands for the next engine's first
-repeater about 100 um away.
+shift mode alone. ``scan_en`` is a static mode pin (see Scan), and ``rst_n``
+is asynchronous (see Reset). A weaker driver or a heavier load than the
+table's comes out of the macro's side of the budget. The 20 fF on the output
+stream stands for the next engine's first repeater about 100 um away.
 
 Timing views
 ============

@@ -63,10 +63,10 @@ valid, but 2,048 addresses already kept            dropped      packet overflow
 valid                                              kept         none
 =================================================  ===========  ================
 
-Dropped addresses take no space in the bank. The receiver keeps accepting beats
-until TLAST, so a long packet never hangs the input. A beat of a spike packet
-with TUSER set is dropped whole and sets the packet error. Its TLAST still ends
-the packet.
+Dropped addresses take no space in the bank. Spike beats are taken one a cycle
+while the fill bank is open, and the receiver keeps taking them until TLAST, so
+a long packet never hangs the input. A beat of a spike packet with TUSER set
+is dropped whole and sets the packet error. Its TLAST still ends the packet.
 
 Configuration packets
 =====================
@@ -85,11 +85,14 @@ Kind  Command     Fields
 3     map size    rows - 1 in 13:8, columns - 1 in 5:0
 ====  ==========  ==================================================================
 
-Other bits are ignored. The packet's kind is taken from its first beat, even
-when that beat is dropped. A beat is dropped and sets ``step_error`` when its kind
-is 0 or 4 to 15, when its kernel row is 3, when its TKEEP is not all ones, or
-when its TUSER is low. A map size command that changes rows or columns starts a
-membrane clear. One that leaves both unchanged does nothing.
+Other bits are ignored. Whether a packet is a configuration packet is taken
+from its first beat's TUSER, even when that beat is dropped. A beat is dropped
+and sets ``step_error`` when its kind is 0 or 4 to 15, when its kernel row is 3,
+when its TKEEP is not all ones, or when its TUSER is low. A map size command
+that leaves rows and columns unchanged does nothing. One that changes either
+starts a membrane clear, which keeps ``step_busy`` high for 301 cycles. A
+configuration beat beyond the two that the skid buffer holds is then first
+taken 305 cycles after the map size command.
 
 A configuration packet is held off with TREADY low (after at most the two beats
 of the input skid buffer) until all of these hold:
@@ -131,6 +134,13 @@ At that cycle the banks swap: the closed bank is read by the step and the other
 bank starts to fill. The step ends when its last output row has been encoded
 into the output list. ``step_done`` pulses for one cycle then.
 
+At the ports, a step starts at the earliest in the cycle in which the previous
+step's ``step_done`` is high, and its ``step_error`` and ``step_overflow`` show
+from the next cycle. ``step_start`` is registered, so a strobe acts one cycle
+after it is seen. When a pending start begins its step in the cycle of
+``step_done``, a strobe in the cycle before meets that start and becomes
+pending, and an earlier strobe is dropped.
+
 =================  ===============================================================
 Output             Value
 =================  ===============================================================
@@ -156,32 +166,57 @@ start before its step ends.
 
 Back-pressure never drops data. While ``m_axis_tready`` is low, the output list
 (2,048 addresses) fills, then the encoder stops, then the step stalls. The
-step end queue keeps four ended steps apart. Once it is full, no further step
-starts.
+step end queue keeps four ended steps apart. An entry is freed when the step's
+last word, or its empty beat, enters the transmitter, which holds up to six
+beats. With ``m_axis_tready`` held low, up to ten steps that fire nothing can
+therefore end before any beat is sent, but only four when every step has more
+than six words. Once the queue is full, no further step starts.
 
 Reset
 =====
 
 The clock must run during reset, and ``rst_n`` must stay low for at least 8
 cycles. ``rst_n`` passes two synchronizer flops and one register before it
-reaches the logic, so the top's logic leaves reset in the third cycle after
-the first rising edge that samples ``rst_n`` high, and the tiles' input
-registers one cycle later. The rest of each tile leaves reset one cycle after
-its input registers, behind the tile's own reset register, and for the same
-reason enters reset one cycle after them. In reset:
+reaches the logic. Cycles below are counted from the first rising edge that
+samples the new level of ``rst_n``, and cycle 1 is the cycle after that edge.
+
+The top's logic enters reset in cycle 3 after ``rst_n`` falls.
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the synchronizer
+output, one stage ahead of the logic behind them, so both are 0 from cycle 3
+and no beat moves while that logic is in reset. Input beats and strobes taken
+in cycles 1 and 2 are discarded with everything else. The other outputs show
+their reset values from cycle 4. The tiles' input registers enter reset one
+cycle after the top's logic, and the rest of each tile one cycle after its
+input registers, behind the tile's own reset register. In reset:
 
 * ``s_axis_tready`` is 0, so no input beat is taken;
-* ``m_axis_tvalid`` is 0, so a packet in flight is cut off without TLAST;
+* ``m_axis_tvalid`` is 0, so no output beat is sent;
 * ``step_start`` is ignored, and ``step_busy`` is 1;
 * ``step_done``, ``step_overflow`` and ``step_error`` are 0.
 
 Reset discards every buffered packet, pending start and step, and returns the
-configuration to its reset values. The first cycle with ``s_axis_tready`` high
-after reset is the first cycle out of reset. A spike packet can be taken from
-that cycle, and a strobe in that cycle is pending and starts its step after the
-membrane clear, once a packet is closed. A configuration packet waits for the
-clear, which ends 305 cycles after ``rst_n`` rises (the reset synchronizer, the
-256 clear cycles and the pipeline).
+configuration to its reset values. It cuts a packet in flight on either
+stream without TLAST. Both streams take ``rst_n`` as their AXI4-Stream reset,
+so the spike router and the next layer's engine must be reset with this
+engine.
+
+After ``rst_n`` rises:
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+3      the top's logic leaves reset
+4      ``s_axis_tready`` is first high (the first cycle out of reset), and
+       the tiles' input registers leave reset
+5      the rest of each tile leaves reset
+304    last cycle with ``step_busy`` high, at the end of the membrane clear
+306    first cycle in which a configuration beat beyond the two in the skid
+       buffer can be taken
+=====  ======================================================================
+
+A spike packet can be taken from cycle 4. A strobe in cycle 4 is pending and
+starts its step after the membrane clear, once a packet is closed, and a strobe
+before cycle 4 is ignored.
 
 Collisions
 ==========
@@ -210,7 +245,7 @@ Collisions
      - pending; starts after the clear
    * - ``step_start`` in the first cycle out of reset
      - pending
-   * - ``step_start`` in the same cycle as a step start
+   * - ``step_start`` in the cycle before a step start
      - the step starts on the old pending request and the strobe becomes pending
    * - output back-pressure
      - list fills, encoder stops, gather stops issuing rows; nothing is dropped

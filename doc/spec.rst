@@ -287,15 +287,26 @@ Cycle budget
 ------------
 
 Each input address is sent three times, once for each output row in its
-kernel's reach, at one event per cycle. Each output row adds one marker and a
-few cycles of bank reads. A dense step is therefore about 3 x N + 64 x 4
-cycles, 6,400 cycles for N = 2,048 on a 64 x 64 map, against the goal of 8,300.
-A sparse step is bound by the 16-cycle marker spacing and by the encoder's 32
-cycles a row, about 64 x 32 = 2,048 cycles. The sustained workload measures the
-figure as ``FIGURE timestep_cycles N`` in steady state, with the next packet
-arriving and its strobe pending during each step. Each step then begins in the
-cycle after the previous ``step_done``, so N is the largest interval between
-consecutive ``step_done`` pulses from the second step on.
+kernel's reach, at one event per cycle. The encoder takes at least 32 cycles a
+row, one for each two-column window, and one more for every further four
+neurons where a window fires more than four. The two row buffers let the
+gather and the encoder overlap, so each output row takes about the larger of
+its events and its encoder cycles, plus a few cycles for its marker and bank
+reads. On a 64 x 64 map, N addresses therefore take at most about
+3 x N + 64 x 32 cycles wherever they lie, while no window fires more than four
+and ``m_axis_tready`` stays high. For N = 2,048 that is about 8,200 cycles,
+within the goal of 8,300. The worst placement packs the addresses into as few
+rows as possible. Two full input rows (rows 10 and 11) take 8,143 cycles, and
+the same number spread at 32 a row takes 6,220. Back to back, steps with no
+input end 2,095 cycles apart. A step in which many neurons fire can exceed the
+goal, because the encoder emits at most four addresses a cycle. These three
+figures come from a directed simulation of the RTL, outside the bench.
+
+The sustained workload measures the figure as ``FIGURE timestep_cycles N`` in
+steady state, with the next packet arriving and its strobe pending during each
+step. Each step then begins in the cycle in which the previous ``step_done`` is
+high, so N is the largest interval between consecutive ``step_done`` pulses
+from the second step on.
 
 Memories
 ========
@@ -336,19 +347,21 @@ shift   10 ns   1         scan shift through every chain
 
 ``rst_n`` is asynchronous at the pin. ``sce_reset_sync`` takes it through two
 flops, and it is then distributed as a registered synchronous reset, with one
-register stage for each tile column. Each tile registers its reset once more
-and resets its logic from that register, so the fan-out to about 2,770 flops
-and 65 clock gate enables gets a whole cycle. Only the tile's three input valid
-registers and its reset register take the column's reset directly, which lets
-the tile take an event or a configuration beat in the first cycle after reset
-ends, one cycle before the rest of the tile leaves reset. For the same reason
-a tile runs on for one cycle after reset is asserted, and can finish a
-membrane read or write in that cycle. The membranes are cleared after every
-reset, so this leaves no trace. Every flop is a scan flop. Clock gates
-(``sce_clock_gate``) cover the kernel table, each accumulator group, the
-fire-and-leak pipeline, the row start tables and the encoder's row buffers.
-Every gate's enable includes the synchronous reset, so gated flops are reset
-too.
+register stage for each tile column. ``s_axis_tready`` and ``m_axis_tvalid``
+are also cleared from the synchronizer output, one stage ahead of their units,
+so that neither stream moves a beat while the logic behind it is in reset. Each
+tile registers its reset once more and resets its logic from that register, so
+the fan-out to about 2,770 flops and 65 clock gate enables gets a whole cycle.
+Only the tile's three input valid registers and its reset register take the
+column's reset directly, which lets the tile take an event or a configuration
+beat in the first cycle after reset ends, one cycle before the rest of the tile
+leaves reset. For the same reason a tile runs on for one cycle after reset is
+asserted, and can finish a membrane read or write in that cycle. The membranes
+are cleared after every reset, so this leaves no trace. Every flop is a scan
+flop. Clock gates (``sce_clock_gate``) cover the kernel table, each accumulator
+group, the fire-and-leak pipeline, the row start tables and the encoder's row
+buffers. Every gate's enable includes the synchronous reset, so gated flops are
+reset too.
 
 A tile has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``) of 1,083 to
 1,085 flops. The top's RTL joins tile chains in pairs (2,170 flops) on the
@@ -373,15 +386,18 @@ view) behind its clock pin. Each tile therefore gets a branch of its own: a
 stub buffer beside a tree buffer that is early enough, a buffered wire, and a
 buffer in the channel beside the tile's clock pin, so that the tile's
 registers line up with the mean of the top's registers. Each SRAM gets a
-branch the same way. A membrane macro leads its own tile's registers by about
-100 ps, and a spike buffer or output list macro leads the top's registers by
-about 60 ps. Every macro input needs 55 ps of hold, so this lead replaces
-thousands of hold buffers, and the read paths gain the same time. The write
-paths have over 500 ps to spare.
+branch the same way. A membrane macro leads its own tile's registers by 100 ps,
+held to 60 to 140 ps at SS, the range for which the tile's ``mem_`` budgets are
+derived (Tile port budgets). A spike buffer or output list macro leads the
+top's registers by about 60 ps. Every macro input needs 55 ps of hold, so this
+lead replaces thousands of hold buffers, and the read paths gain the same time.
+The write paths have over 500 ps to spare.
 
 A branch is built from an estimate of its delay, timed, built again from an
 earlier tap where it came late, and padded with delay buffers where it came
-early. The flow prints the result of each branch against its target.
+early. The flow prints the result of each branch against its target. After
+global route, branches more than 10 ps early are padded again, and the run
+stops (FLW-0978) if a membrane macro's lead then lies outside 60 to 140 ps.
 
 The tree builder balances the branches behind the top's 143 clock gates
 against the ungated tree by its own wire estimate. On global-route parasitics
@@ -472,15 +488,22 @@ Ports                                       Input       Output     Derivation
                                                                    clock-to-output and 100 ps of route
 ``scan_out*``, ``fire_*``                               -20 / 350  top return register below the tile
                                                                    row
-``mem_ce``, ``mem_we``, ``mem_addr*``,                  0 / 300    55 ps setup (50 ps + 10%), macro
-``mem_wdata*``                                                     clock 60 ps early, 185 ps of route
-``mem_rdata*``                              100 / 300              240 ps access (218 ps + 10%) after
-                                                                   a clock 60 ps early, 120 ps of
-                                                                   route; earliest change 136 ps
+``mem_ce``, ``mem_we``, ``mem_addr*``,                  0 / 380    55 ps setup (50 ps + 10%), macro
+``mem_wdata*``                                                     clock up to 140 ps early, 185 ps of
+                                                                   route; with a 60 ps lead the 55 ps
+                                                                   hold ends 5 ps before the edge
+``mem_rdata*``                              50 / 300               240 ps access (218 ps + 10%) after
+                                                                   a clock at least 60 ps early,
+                                                                   120 ps of route; earliest change
+                                                                   56 ps after the edge (196 ps
+                                                                   access, 140 ps lead)
 ==========================================  ==========  =========  ====================================
 
-Inputs are driven by a BUFx2 and outputs see 10 fF, or 20 fF on the membrane
-bus, which crosses up to about 90 um of channel to a 5 fF macro pin.
+The membrane macro's clock leads the tile's registers by 100 ps, held to 60 to
+140 ps at SS (Clock tree). Each maximum takes the worse end of that range for
+setup and each minimum the worse end for hold. Inputs are driven by a BUFx2
+and outputs see 10 fF, or 20 fF on the membrane bus, which crosses up to about
+90 um of channel to a 5 fF macro pin.
 
 The L
 -----
@@ -613,6 +636,13 @@ reset (simulation only)          failed in its first cycle on a tile's broadcast
                                  start random, so the tile's ``rst_n`` pulsed low before the
                                  real reset and armed its checks on random state. The checks now arm after
                                  eight cycles of reset. The code is outside synthesis.
+Stream ports cleared from the    No port may take a transfer while the logic behind it is in
+reset synchronizer               reset, and AXI4-Stream requires TVALID low in reset. Cleared
+                                 by their units' reset registers, ``s_axis_tready`` and
+                                 ``m_axis_tvalid`` lagged their units by one cycle, so a beat
+                                 could move in a unit's first reset cycle. Bench run
+                                 ``reset_ports`` fails on any handshake from cycle 3 of a
+                                 reset.
 ===============================  ===========================================================
 
 The sizes below are measured on the routed databases of that RTL (runs

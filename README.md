@@ -100,7 +100,7 @@ signal nets routed again).
 | Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 53.5 ps at SS on 40 of 227 port registers, `signoff` (`sce_top_fix_route_4`); met at every corner in the release run |
 | Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_4`); 61.9 ps on 1 encoder pin in the release run |
 | Flat timing across the hierarchy | clean | open: `sce_top_fix_route_4`, setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS (15 endpoints) and -8.7 ps at FF (61 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
-| Time step, 2,048 spikes | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
+| Time step, 2,048 spikes placed anywhere, at most four firing in any two-column window | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the fix stage and recovery: RVT 91.5%, SLVT 0.6% (`sce_top_fix_route_4`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
 | Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.8 uW after the fix stage and recovery (`sce_top_fix_route_4`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
