@@ -545,7 +545,10 @@ counted from the mean clock arrival at the registers. Every top port is
 registered next to its pin. A neighbour drives each input from a port register
 through a BUFx4 at its own edge. Outputs see 10 fF (a pin and about 40 um of
 wire), and the output stream 20 fF, because the next engine's first repeater is
-about 100 um away. Scan ports get 350 ps each way, as in the tile.
+about 100 um away. Scan data ports get 350 ps each way, as in the tile. The
+350 ps that the constraints also give ``scan_en`` binds only in the flow, which
+leaves it free. Both sign-off modes hold it constant by case analysis, so it is
+a static mode pin there, at the tile and at the top.
 
 IR drop
 -------
