@@ -91,6 +91,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prep.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -dont_use_dummy_load
 export TOP_SRAM_CLOCK_LEAD = 60
 export TOP_MEMBRANE_CLOCK_LEAD = 100
+# The tree aims the membrane macros 30 ps earlier, because global route reads some of their branches
+# up to 42 ps later than the tree's estimate and can only pad the early ones.
+export TOP_MEMBRANE_TREE_CLOCK_LEAD = 130
 # The tile's mem_ port budgets (constraints/sce_tile_common.sdc) hold for a lead of 60 to 140 ps at
 # SS. Global route's branch balance pads a branch that is early by more than TOP_GATE_TOLERANCE and
 # stops the run if a membrane macro's lead then lies outside this spread.

@@ -312,8 +312,10 @@ proc driving_tile {macro} {
 }
 
 # SRAMs
-# A membrane macro leads its tile's registers by TOP_MEMBRANE_CLOCK_LEAD, and a list macro the
-# top's registers by TOP_SRAM_CLOCK_LEAD.
+# A membrane macro is aimed TOP_MEMBRANE_TREE_CLOCK_LEAD ahead of its tile's registers, and a list
+# macro TOP_SRAM_CLOCK_LEAD ahead of the top's registers. Global route reads some membrane branches up
+# to 42 ps later than this estimate, and its balance can only pad a branch, so the tree aims them
+# early and global route pads them back to TOP_MEMBRANE_CLOCK_LEAD.
 set list_clock_pins {}
 set branches {}
 foreach pin $::sram_clock_pins {
@@ -326,7 +328,7 @@ foreach pin $::sram_clock_pins {
       utl::error FLW 954 "$name is not driven from a tile."
     }
     set registers [expr {[pin_arrival [$tile findITerm clk]] + $insertion}]
-    set target [list [expr {$registers - $::env(TOP_MEMBRANE_CLOCK_LEAD)}] absolute]
+    set target [list [expr {$registers - $::env(TOP_MEMBRANE_TREE_CLOCK_LEAD)}] absolute]
   } else {
     lappend list_clock_pins $pin
     set target [list [expr {-$::env(TOP_SRAM_CLOCK_LEAD)}] mean]
