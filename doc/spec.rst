@@ -398,6 +398,9 @@ earlier tap where it came late, and padded with delay buffers where it came
 early. The flow prints the result of each branch against its target. After
 global route, branches more than 10 ps early are padded again, and the run
 stops (FLW-0978) if a membrane macro's lead then lies outside 60 to 140 ps.
+Global route reads some membrane branches up to 42 ps later than the tree's
+estimate, and a late branch cannot be padded, so the tree aims the membrane
+macros 130 ps ahead and global route pads them back.
 
 The tree builder balances the branches behind the top's 143 clock gates
 against the ungated tree by its own wire estimate. On global-route parasitics

@@ -1,17 +1,17 @@
 name,figure,value
 sce_tile,bench_timestep_cycles,6235
-sce_tile,cell_area_um2,4115.58
+sce_tile,cell_area_um2,4116.46
 sce_tile,core_area_um2,6695.78
 sce_tile,die_area_um2,7095.81
 sce_tile,excepted_endpoints,0
 sce_tile,exceptions,2
-sce_tile,hold_slack_ns,0.005426
+sce_tile,hold_slack_ns,0.005966
 sce_tile,period_ns,0.943
-sce_tile,power_mw,8.39133
-sce_tile,setup_slack_ns,0.010123
+sce_tile,power_mw,8.39292
+sce_tile,setup_slack_ns,0.010058
 sce_tile,synth_cells,27462
 sce_tile,timed_endpoints,18060
-sce_tile,wire_length_um,127631
+sce_tile,wire_length_um,127602
 sce_top,bench_timestep_cycles,6235
 sce_top,cell_area_um2,7951.1
 sce_top,core_area_um2,323250
