@@ -68,3 +68,5 @@ sce_top_fix_route_2,top,fix,596eb68,-190.4,,-25.0,,0,,fix stage (first version) 
 sce_top_fix_route_3,top,fix,a981115,-70.2,-203.3,-25.5,,,325762,fix stage second version on the rebuilt ECO database: repair +3.0/+3.0 ps by its own timing before and after legalization; incremental route ended with 0 violations; signoff: setup -70.2 ps SS on 26, hold -25.5 ps FF on 318, 51 slew pins SS, clock slew TT met, port register skew 57.6 ps SS; scan shift and four-state reset pass; Vt RVT 91.9% SLVT 0.5%; flat timing setup -70.2 SS hold -26.3 FF
 sce_top_fix_route_4,top,fix,1e18e1f,-11.0,-66.9,-6.6,,,325762,fix stage third version (repeaters and clock copies beside a tile across the wire; no copy on the receiver port branch parent net) on the kept ECO database: repair +3.1/+3.0 ps by its own timing; 520 cells legalized; incremental route ended with 0 violations; signoff: setup -11.0 ps SS on 12, hold -7.0 ps SS on 15 and -6.6 ps FF on 16, 23 slew pins SS, clock slew TT met, port register skew 53.5 ps SS on 40; scan shift and four-state reset pass; Vt RVT 91.5% SLVT 0.6%; flat timing setup -11.0 SS hold -7.0 SS -8.7 FF
 sce_top_close_1,top,close,1e18e1f,-7.7,-18.6,-0.2,,,325762,fix stage second pass (make top-close) on the fix database of sce_top_fix_route_4: 4 repeaters, own timing +3.0/+3.1 ps, route 0 violations; signoff --only slack,electrical,clocks (not a full sign-off): setup -7.7 ps SS on 4, hold -0.2 ps FF on 1, 3 slew pins SS, port register skew 54.3 ps SS on 55
+sce_tile_budgets,tile,signoff,c9abfd2,10.1,0,6.0,0,0,7096,tile built from an empty build folder on a replaced machine with mem_ budgets for a 60 to 140 ps membrane lead (write max 380 ps; read min 50 ps); make tile-final at 8 threads in 44 minutes; SIGNOFF PASS 27 checks; own checks pass; RVT 81.9% SLVT 3.6%
+sce_top_grt_7,top,5_1_grt,c15355d,,,,,,,top on the new RTL and tile views from synthesis at 12 threads; global route stopped on FLW-0978: u_membrane_3 lead 58 ps (branches 35 and 42 ps late against the tree's estimate)
