@@ -13,7 +13,10 @@ and the read-back of its hand-off views (built at commit fcd3a5a). That
 database is not signed off: it misses setup by 11.0 ps at SS on 12 endpoints
 and hold by 7.0 ps at SS on 15 and 6.6 ps at FF on 16, 23 pins miss the slew
 limit, and its port registers lie up to 53.5 ps from the mean at SS, so its
-timing and clock figures will change when these are closed.
+timing and clock figures will change when these are closed. It was laid out
+from the RTL before the stream ports were cleared from the reset synchronizer
+(commit c9abfd2), so its figures and views are of that RTL until the top is
+laid out again.
 
 Outline and notch
 =================
@@ -88,7 +91,7 @@ the chip is left 3% less the tile's and the top's drop on each rail.
 ==================================  ==============  ==================
 Figure                              Value           Run
 ==================================  ==============  ==================
-static drop in the tile, VDD / VSS  0.64% / 0.83%   ``sce_tile_reset``
+static drop in the tile, VDD / VSS  0.64% / 0.83%   ``sce_tile_budgets``
 static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_4``
 left for the chip, VDD / VSS        1.04% / 1.06%
 workload power at TT                243 mW          ``sce_top_signoff``
