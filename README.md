@@ -12,8 +12,15 @@ an L-shaped outline.
 
 ![Routed top](doc/images/sce_top_routed.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (27 passed, last
-on the rebuilt tile with `signoff` 1.6d, run `rebuild_3_tile`). The top's
+**Status: not signed off.** Commit c9abfd2 changed the top's RTL (the
+stream handshakes are cleared from the reset synchronizer, so no beat moves
+while the logic behind a port is in reset) and the tile's membrane port
+budgets (for a macro clock lead of 100 ps held to 60 to 140 ps). The tile was
+laid out again under the new budgets and gives SIGNOFF PASS (27 passed,
+`signoff` 1.6d, run `sce_tile_budgets`). The top is being laid out again from
+synthesis on the new RTL and tile (its global route holds every membrane lead
+at 93 to 107 ps, run `sce_top_grt_8`), and is not yet signed off. Every top
+figure below is from the layout of the RTL before commit c9abfd2. That top's
 final database is the fix stage's (`make top-fix`, `flow/sce_top/fix.tcl`):
 after the ECO, it repairs on the ECO route's own parasitics and routes only
 the nets it changes, plus those that the first route left with a truncated
@@ -93,25 +100,25 @@ signal nets routed again).
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_rebuild_2`, again in the release run) | open: -11.0 ps on 12 endpoints, `signoff` (`sce_top_fix_route_4`); -83.4 ps on 140 in the release run (ECO database) |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, `signoff` (`sce_tile_rebuild_2`) | open: -6.6 ps on 16 endpoints, `signoff` (`sce_top_fix_route_4`); -23.3 ps on 145 in the release run |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_reset`) | open: hold -7.0 ps at SS on 15 endpoints and -6.6 ps at FF on 16 (the function mode's paths), `signoff` (`sce_top_fix_route_4`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_budgets`) | open: -11.0 ps on 12 endpoints, `signoff` (`sce_top_fix_route_4`); -83.4 ps on 140 in the release run (ECO database) |
+| Hold at FF | 8 ps uncertainty | +6.0 ps, `signoff` (`sce_tile_budgets`) | open: -6.6 ps on 16 endpoints, `signoff` (`sce_top_fix_route_4`); -23.3 ps on 145 in the release run |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_budgets`) | open: hold -7.0 ps at SS on 15 endpoints and -6.6 ps at FF on 16 (the function mode's paths), `signoff` (`sce_top_fix_route_4`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
 | Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 53.5 ps at SS on 40 of 227 port registers, `signoff` (`sce_top_fix_route_4`); met at every corner in the release run |
 | Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_4`); 61.9 ps on 1 encoder pin in the release run |
 | Flat timing across the hierarchy | clean | open: `sce_top_fix_route_4`, setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS (15 endpoints) and -8.7 ps at FF (61 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes placed anywhere, at most four firing in any two-column window | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 82.3%, SLVT 3.8% after recovery (release run hand-off) | own cells after the fix stage and recovery: RVT 91.5%, SLVT 0.6% (`sce_top_fix_route_4`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
-| Leakage at TT | before and after recovery | 72.5 uW before, 17.7 uW after (release run hand-off) | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.8 uW after the fix stage and recovery (`sce_top_fix_route_4`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
+| Vt mix | SLVT <= 35%, RVT >= 30% | RVT 81.9%, SLVT 3.6% after recovery (`sce_tile_budgets`, Vt mix script) | own cells after the fix stage and recovery: RVT 91.5%, SLVT 0.6% (`sce_top_fix_route_4`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
+| Leakage at TT | before and after recovery | 17.4 uW after recovery (`sce_tile_budgets`, Vt mix script); 72.5 uW before and 17.7 uW after in the release run hand-off | own cells 83.0 uW before recovery (`sce_top_route_5`), 30.5 uW after the ECO and recovery (release run hand-off), 29.8 uW after the fix stage and recovery (`sce_top_fix_route_4`, Vt mix script); whole macro about 3,150 uW after and 4,079 uW before (estimate: 90% is the SRAMs' typical figure) |
 | Tile utilization | 58% | 58.2% at the floorplan, 61.7% routed | |
-| Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_reset`) | 325,762 um2 bounding box, 267,102 um2 in the L |
+| Die area (goal at RTL freeze) | tile 7,150 um2, top 327,000 um2 | 7,096 um2 (`sce_tile_budgets`) | 325,762 um2 bounding box, 267,102 um2 in the L |
 | Channels between tiles | at most 12 um | | 11.976 um widest (floorplan check) |
-| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_reset`) | VDD 1.32%, VSS 1.11%, `signoff` (`sce_top_fix_route_4`; estimate: SRAM power from the specification) |
-| DRC, LVS | no error class beyond a stock block's | clean in the 36 of 84 windows run, `signoff` (`sce_tile_reset`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_fix_route_4`); LVS passes |
-| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_reset`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_4`) |
-| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_reset`) | passes on the fix netlist (`sce_top_fix_route_4`) |
-| Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 98.3%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) | ten runs pass; lines 99.9%, branches 99.7%; mutants 30 of 30, control 20 of 20 (CI run of commit d69a93c) |
+| Static IR drop | 3% per rail, 1% tile and 2% top | VSS 0.83%, VDD 0.64%, `signoff` (`sce_tile_budgets`) | VDD 1.32%, VSS 1.11%, `signoff` (`sce_top_fix_route_4`; estimate: SRAM power from the specification) |
+| DRC, LVS | no error class beyond a stock block's | passes, `signoff` (`sce_tile_budgets`) | no judged marker in 658 of 3,290 windows, `signoff` (`sce_top_fix_route_4`); LVS passes |
+| Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_budgets`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the fix netlist (`sce_top_fix_route_4`) |
+| Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_budgets`) | passes on the fix netlist (`sce_top_fix_route_4`) |
+| Bench, coverage, mutants | `signoff` bars | eleven runs pass; lines 99.3%, branches 96.8%; mutants 30 of 30, control 20 of 20 (`sce_tile_budgets`) | eleven runs pass, `reset_ports` among them; lines 99.9%, branches 99.5%; mutants 30 of 30, control 20 of 20 (`signoff --only lock,design,bench,coverage,mutants` at commit 7ad6595) |
 
 Closed: the tile's sign-off with its reset register and leakage recovery, the
 time-step goal, the broadcast bound, channel widths, and the bench, coverage
