@@ -71,3 +71,4 @@ sce_top_close_1,top,close,1e18e1f,-7.7,-18.6,-0.2,,,325762,fix stage second pass
 sce_tile_budgets,tile,signoff,c9abfd2,10.1,0,6.0,0,0,7096,tile built from an empty build folder on a replaced machine with mem_ budgets for a 60 to 140 ps membrane lead (write max 380 ps; read min 50 ps); make tile-final at 8 threads in 44 minutes; SIGNOFF PASS 27 checks; own checks pass; RVT 81.9% SLVT 3.6%
 sce_top_grt_7,top,5_1_grt,c15355d,,,,,,,top on the new RTL and tile views from synthesis at 12 threads; global route stopped on FLW-0978: u_membrane_3 lead 58 ps (branches 35 and 42 ps late against the tree's estimate)
 sce_top_grt_8,top,5_1_grt,7ad6595,-29.6,-500.2,-49.8,0,,,top on the new RTL and tile views with the tree aiming membrane macros 130 ps ahead (121 to 139 ps at the tree); global route pads them to 93 to 107 ps; 4013 hold buffers at the tree
+sce_top_route_6,top,6_final,7ad6595,-32.4,,-43.9,0,0,,top on the new RTL and tile from an empty build folder at 12 threads; detailed route 88 minutes to 0 violations (18.8 GB); flow final report after leakage recovery (before: hold -46.5); 89 slew violations; own cells RVT 93.7% SLVT 0.6%
