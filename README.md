@@ -18,9 +18,15 @@ while the logic behind a port is in reset) and the tile's membrane port
 budgets (for a macro clock lead of 100 ps held to 60 to 140 ps). The tile was
 laid out again under the new budgets and gives SIGNOFF PASS (27 passed,
 `signoff` 1.6d, run `sce_tile_budgets`). The top is being laid out again from
-synthesis on the new RTL and tile (its global route holds every membrane lead
-at 93 to 107 ps, run `sce_top_grt_8`), and is not yet signed off. Every top
-figure below is from the layout of the RTL before commit c9abfd2. That top's
+synthesis on the new RTL and tile at commit 7ad6595 (run record
+`sce_top_route_6`): its global route holds every membrane lead at 93 to
+107 ps (run `sce_top_grt_8`), and its routed final report reads setup
+-32.4 ps at SS, hold -43.9 ps at FF and 89 slew misses (run `sce_top_route_6`,
+against -79.7 ps, -104.4 ps and 192 on the earlier RTL's route). Its ECO
+repaired to -10.4 ps of setup and +5.0 ps of hold by its own timing and was
+routing all signal nets again when these figures were written. The new top
+has had no `signoff` run and is not signed off. Every other top figure below
+is from the layout of the RTL before commit c9abfd2. That top's
 final database is the fix stage's (`make top-fix`, `flow/sce_top/fix.tcl`):
 after the ECO, it repairs on the ECO route's own parasitics and routes only
 the nets it changes, plus those that the first route left with a truncated
