@@ -54,3 +54,30 @@ Its port branches landed near their goals::
 
 It legalized 4,103 new or resized cells and routed all 51,110 signal nets
 again from their guides.
+
+The ECO route ended with no violation, and the ECO variant's final report
+read (run ``sce_top_eco_7``)::
+
+   leakage recovery before: setup WNS -25.80, hold WNS -12.97, slew violations 60, capacitance violations 0
+   leakage recovery after: 49330 cells: RVT 46390 (94.0%) LVT 2524 (5.1%) SLVT 416 (0.8%)
+
+==============================  ===============================  ==========================
+ECO database, final report      earlier RTL (``rebuild_3_top``)  this run (``sce_top_eco_7``)
+==============================  ===============================  ==========================
+setup WNS at SS                 -78.6 ps                         -25.8 ps
+hold WNS at FF                  -23.3 ps                         -13.0 ps
+slew violations                 158                              60
+==============================  ===============================  ==========================
+
+The picture at the head of the README is this database's routing image
+(``make top-picture-routed``).
+
+What is open
+============
+
+The fix stage (``make top-fix``) was started on this database. No
+``signoff`` run, flat timing, scan shift or reset check has run on the new
+top, and its hand-off views have not been built, so the top is not signed
+off and every sign-off figure of the top in the README and the integration
+notes is still of the earlier RTL's layout. Next: let the fix stage end,
+run ``make signoff-top-run``, and then the hand-off and the release run.

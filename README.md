@@ -23,9 +23,12 @@ synthesis on the new RTL and tile at commit 7ad6595 (run record
 107 ps (run `sce_top_grt_8`), and its routed final report reads setup
 -32.4 ps at SS, hold -43.9 ps at FF and 89 slew misses (run `sce_top_route_6`,
 against -79.7 ps, -104.4 ps and 192 on the earlier RTL's route). Its ECO
-repaired to -10.4 ps of setup and +5.0 ps of hold by its own timing and was
-routing all signal nets again when these figures were written. The new top
-has had no `signoff` run and is not signed off. Every other top figure below
+repaired to -10.4 ps of setup and +5.0 ps of hold by its own timing, routed
+every signal net again to no violation, and its final report reads setup
+-25.8 ps, hold -13.0 ps and 60 slew misses (run `sce_top_eco_7`, against
+-78.6 ps, -23.3 ps and 158 on the earlier RTL). The picture above is that
+database. The fix stage was started on it. The new top has had no `signoff`
+run, flat timing or own checks, and is not signed off. Every other top figure below
 is from the layout of the RTL before commit c9abfd2. That top's
 final database is the fix stage's (`make top-fix`, `flow/sce_top/fix.tcl`):
 after the ECO, it repairs on the ECO route's own parasitics and routes only
