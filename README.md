@@ -141,7 +141,7 @@ setup, hold, signal slew, port register skew and flat timing. `make handoff`
 builds both levels' views from the top's final database (the fix stage's);
 built at commit fcd3a5a from the fix database of `sce_top_fix_route_4`, they
 read back within 0.32 ps on all 916 port figures at SS, TT and FF. The order of work is in the run
-record `sce_top_close` (What is next).
+record `sce_top_route_6` (What is open).
 
 ## RTL freeze
 
