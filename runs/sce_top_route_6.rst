@@ -72,12 +72,22 @@ slew violations                 158                              60
 The picture at the head of the README is this database's routing image
 (``make top-picture-routed``).
 
+The four-state reset check (``s_axis_tready`` and ``m_axis_tvalid`` among
+the outputs it reads) and the scan shift simulation through all 36 chains
+pass on the ECO's netlist (``scripts/reset_x_check.sh`` and
+``scripts/scan_shift.sh``, run by hand on ``eco/6_final.v``).
+
+The fix stage then read, by its own timing on the ECO route's parasitics::
+
+   [INFO FLW-0990] after the edits: setup WNS -25.7 ps, hold WNS -13.0 ps, 8 slew and 0 capacitance violations
+   [INFO FLW-0990] after the repair: setup WNS 3.5 ps, hold WNS 3.0 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0999] Fix routes 959 nets again.
+
 What is open
 ============
 
-The fix stage (``make top-fix``) was started on this database. No
-``signoff`` run, flat timing, scan shift or reset check has run on the new
-top, and its hand-off views have not been built, so the top is not signed
+The fix stage's incremental route was running when this was written. No
+``signoff`` run and no flat timing has run on the new top, and its hand-off views have not been built, so the top is not signed
 off and every sign-off figure of the top in the README and the integration
 notes is still of the earlier RTL's layout. Next: let the fix stage end,
 run ``make signoff-top-run``, and then the hand-off and the release run.
