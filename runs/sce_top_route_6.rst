@@ -83,11 +83,46 @@ The fix stage then read, by its own timing on the ECO route's parasitics::
    [INFO FLW-0990] after the repair: setup WNS 3.5 ps, hold WNS 3.0 ps, 0 slew and 0 capacitance violations
    [INFO FLW-0999] Fix routes 959 nets again.
 
+Fix stage
+=========
+
+The fix stage's incremental route ended with no violation, and its final
+report read setup -8.61 ps and hold -3.94 ps with no slew violation (own cells
+RVT 94.2%, SLVT 0.8% after recovery). ``signoff run signoff/sce_top.toml
+--only slack,electrical,clocks -j 12`` on it (run ``sce_top_fix_route_5``,
+about 7 minutes)::
+
+   fail setup/func/SS: -0.008163 ns (at least 0), m_axis_tready to u_output_list/m_axis_tdata[54]$_SDFFE_PN0P_/D; 7 of 23950 endpoints miss
+   fail hold/func/FF: -0.003938 ns (at least 0), u_gather/stage_last[3]$_DFF_P_/QN to u_gather/stage_last[5]$_DFF_P_/D; 4 of 23949 endpoints miss
+   fail port_skew/func/SS/clk: 0.06595 ns (at most 0.04715), u_sequencer/step_busy$_SDFF_PN1_/CLK at 0.668, mean 0.7339; 1 of 227 port registers over
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row sce_top:electrical: remove the row
+
+===========================  ==============================  ==============================
+``signoff`` on the fix       earlier RTL (``sce_top_fix_     this run (``sce_top_fix_
+database                     route_4``, full run)            route_5``, three checks)
+===========================  ==============================  ==============================
+setup at SS                  -11.0 ps, 12 endpoints          -8.2 ps, 7 endpoints
+hold at FF                   -6.6 ps, 16 endpoints           -3.9 ps, 4 endpoints
+hold at SS                   -7.0 ps, 15 endpoints           met
+slew pins at SS              23                              0
+port register skew at SS     53.5 ps on 40 of 227            66.0 ps on 1 of 227
+===========================  ==============================  ==============================
+
+No signal or clock pin misses the slew limit, so the electrical pending row
+was removed. The one register over the port skew limit is the
+``step_busy`` flag, 66 ps ahead of the mean at SS. It sits on a leaf that
+the ECO's port branches and its reclocking list do not cover, where the
+error and overflow flags and the strobe are reclocked.
+
 What is open
 ============
 
-The fix stage's incremental route was running when this was written. No
-``signoff`` run and no flat timing has run on the new top, and its hand-off views have not been built, so the top is not signed
-off and every sign-off figure of the top in the README and the integration
-notes is still of the earlier RTL's layout. Next: let the fix stage end,
-run ``make signoff-top-run``, and then the hand-off and the release run.
+Only the slack, electrical and clocks checks of ``signoff`` have run on this
+database. The rest of the sign-off (DRC, LVS, IR, equivalence, rtl, gate-level
+simulation and the others), the top's own checks on the fix netlist, and the
+hand-off have not run on it. Next: run ``make signoff-top-run`` on this
+database, add ``u_sequencer/step_busy*`` to the ECO's reclocking list
+(``TOP_ECO_PORT_RECLOCK``) or give the fix stage a port skew check, close
+the last setup and hold paths (the output list's ``m_axis_tready`` paths and
+one gather hold path), then rebuild the hand-off and repeat the release run.
