@@ -26,9 +26,14 @@ against -79.7 ps, -104.4 ps and 192 on the earlier RTL's route). Its ECO
 repaired to -10.4 ps of setup and +5.0 ps of hold by its own timing, routed
 every signal net again to no violation, and its final report reads setup
 -25.8 ps, hold -13.0 ps and 60 slew misses (run `sce_top_eco_7`, against
--78.6 ps, -23.3 ps and 158 on the earlier RTL). The picture above is that
-database. The fix stage was started on it. The new top has had no `signoff`
-run, flat timing or own checks, and is not signed off. Every other top figure below
+-78.6 ps, -23.3 ps and 158 on the earlier RTL). The fix stage on it repaired to
++3.5 ps of setup and +3.0 ps of hold by its own timing and routed 959 nets
+again to no violation. On that database (the picture above) `signoff`'s
+slack, electrical and clocks checks alone were run (run
+`sce_top_fix_route_5`): setup -8.2 ps at SS on 7 endpoints, hold -3.9 ps at
+FF on 4, no slew miss, and port register skew 66.0 ps at SS on one register
+(`step_busy`). The rest of the sign-off has not run on it, so the new top is
+not signed off. Every other top figure below
 is from the layout of the RTL before commit c9abfd2. That top's
 final database is the fix stage's (`make top-fix`, `flow/sce_top/fix.tcl`):
 after the ECO, it repairs on the ECO route's own parasitics and routes only
@@ -109,12 +114,12 @@ signal nets routed again).
 
 | Target | Requirement | Tile (`sce_tile`) | Top (`sce_top`) |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_budgets`) | open: -11.0 ps on 12 endpoints, `signoff` (`sce_top_fix_route_4`); -83.4 ps on 140 in the release run (ECO database) |
-| Hold at FF | 8 ps uncertainty | +6.0 ps, `signoff` (`sce_tile_budgets`) | open: -6.6 ps on 16 endpoints, `signoff` (`sce_top_fix_route_4`); -23.3 ps on 145 in the release run |
-| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_budgets`) | open: hold -7.0 ps at SS on 15 endpoints and -6.6 ps at FF on 16 (the function mode's paths), `signoff` (`sce_top_fix_route_4`) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps, 28 ps uncertainty | +10.1 ps, `signoff` (`sce_tile_budgets`) | open: -8.2 ps on 7 endpoints, `signoff --only slack,electrical,clocks` (`sce_top_fix_route_5`); earlier RTL -11.0 ps on 12 (`sce_top_fix_route_4`) |
+| Hold at FF | 8 ps uncertainty | +6.0 ps, `signoff` (`sce_tile_budgets`) | open: -3.9 ps on 4 endpoints (`sce_top_fix_route_5`, three checks); earlier RTL -6.6 ps on 16 (`sce_top_fix_route_4`) |
+| Scan shift mode | 10 ns | met, `signoff` (`sce_tile_budgets`) | open: hold -3.9 ps at FF on 4 endpoints (the function mode's paths), `sce_top_fix_route_5` (three checks); earlier RTL -7.0 ps at SS on 15 (`sce_top_fix_route_4`) |
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
-| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 53.5 ps at SS on 40 of 227 port registers, `signoff` (`sce_top_fix_route_4`); met at every corner in the release run |
-| Clock slew at TT | 60 ps | met in `signoff` | met, `signoff` (`sce_top_fix_route_4`); 61.9 ps on 1 encoder pin in the release run |
+| Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 66.0 ps at SS and 48.1 ps at TT on 1 of 227 port registers (`step_busy`), `sce_top_fix_route_5` (three checks); earlier RTL 53.5 ps on 40 (`sce_top_fix_route_4`) |
+| Clock slew at TT | 60 ps | met in `signoff` | met, `sce_top_fix_route_5` (three checks) and `sce_top_fix_route_4` |
 | Flat timing across the hierarchy | clean | open: `sce_top_fix_route_4`, setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS (15 endpoints) and -8.7 ps at FF (61 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes placed anywhere, at most four firing in any two-column window | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
