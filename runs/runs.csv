@@ -74,3 +74,4 @@ sce_top_grt_8,top,5_1_grt,7ad6595,-29.6,-500.2,-49.8,0,,,top on the new RTL and 
 sce_top_route_6,top,6_final,7ad6595,-32.4,,-43.9,0,0,,top on the new RTL and tile from an empty build folder at 12 threads; detailed route 88 minutes to 0 violations (18.8 GB); flow final report after leakage recovery (before: hold -46.5); 89 slew violations; own cells RVT 93.7% SLVT 0.6%
 sce_top_eco_7,top,eco,7ad6595,-25.8,,-13.0,0,0,,ECO on sce_top_route_6: repair -10.4/+5.0 ps by its own timing; 4103 cells legalized; 51110 signal nets routed again from their guides to 0 violations (21.8 GB); ECO final report after recovery 60 slew violations; own cells RVT 94.0% SLVT 0.8%
 sce_top_fix_route_5,top,fix,7ad6595,-8.2,-31.4,-3.9,,,325762,fix stage on sce_top_eco_7: repair +3.5/+3.0 ps and 0 slew by its own timing; 473 cells legalized; 959 nets routed again to 0 violations; final report -8.6/-3.9 ps, 0 slew; signoff --only slack,electrical,clocks: setup -8.2 ps SS on 7, hold -3.9 ps FF on 4, no slew miss, port skew 66.0 ps SS on 1 (u_sequencer/step_busy); full sign-off not run
+sce_top_flat_2,top,flat_timing,7ad6595,-8.5,-15.9,-4.7,,,,flat timing on the fix database of sce_top_fix_route_5: func SS setup 3 endpoints; hold at FF 35 (func) and 39 (shift, -7.3 ps); hold at SS met

@@ -115,11 +115,20 @@ was removed. The one register over the port skew limit is the
 the ECO's port branches and its reclocking list do not cover, where the
 error and overflow flags and the strobe are reclocked.
 
+``make flat-timing`` on the same database, every tile expanded (flow SPEF of
+the top, sign-off's SPEF of the tile)::
+
+   mode   corner setup WNS   setup TNS failing  hold WNS    hold TNS failing unannotated untimed
+   func   SS          -8.5       -15.9       3       5.1         0.0       0           0      36  FAIL
+   shift  SS        8477.6         0.0       0       5.1         0.0       0           0       0  PASS
+   func   FF         184.7         0.0       0      -4.7       -58.4      35           0      36  FAIL
+   shift  FF        8972.8         0.0       0      -7.3       -76.2      39           0       0  FAIL
+
 What is open
 ============
 
-Only the slack, electrical and clocks checks of ``signoff`` have run on this
-database. The rest of the sign-off (DRC, LVS, IR, equivalence, rtl, gate-level
+Only the slack, electrical and clocks checks of ``signoff`` and flat timing
+have run on this database. The rest of the sign-off (DRC, LVS, IR, equivalence, rtl, gate-level
 simulation and the others), the top's own checks on the fix netlist, and the
 hand-off have not run on it. Next: run ``make signoff-top-run`` on this
 database, add ``u_sequencer/step_busy*`` to the ECO's reclocking list

@@ -120,7 +120,7 @@ signal nets routed again).
 | Port budgets | 380 / 470 / 420 ps | the tile's own budgets met | in the SDC, judged with setup and hold above |
 | Port register skew | 47.15 ps (5% of the period) at every corner | met in `signoff` | open: 66.0 ps at SS and 48.1 ps at TT on 1 of 227 port registers (`step_busy`), `sce_top_fix_route_5` (three checks); earlier RTL 53.5 ps on 40 (`sce_top_fix_route_4`) |
 | Clock slew at TT | 60 ps | met in `signoff` | met, `sce_top_fix_route_5` (three checks) and `sce_top_fix_route_4` |
-| Flat timing across the hierarchy | clean | open: `sce_top_fix_route_4`, setup -11.0 ps at SS on 12 endpoints, hold -7.0 ps at SS (15 endpoints) and -8.7 ps at FF (61 endpoints); the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
+| Flat timing across the hierarchy | clean | open: `sce_top_fix_route_5`, setup -8.5 ps at SS on 3 endpoints, hold met at SS, -4.7 ps at FF on 35 endpoints (shift mode -7.3 ps on 39); earlier RTL (`sce_top_fix_route_4`) setup -11.0 ps on 12, hold -8.7 ps at FF on 61; the tile views agree with flat timing within 3.1 ps on every boundary pin (`sce_tile_views`) |
 | Time step, 2,048 spikes placed anywhere, at most four firing in any two-column window | at most 8,300 cycles | | 6,235 cycles, bench `test=workload` |
 | Broadcast to last accumulator | at most 24 cycles | 16 in the tile | 21 in all, by RTL assertions in every RTL bench run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | RVT 81.9%, SLVT 3.6% after recovery (`sce_tile_budgets`, Vt mix script) | own cells after the fix stage and recovery: RVT 91.5%, SLVT 0.6% (`sce_top_fix_route_4`, Vt mix script); before the ECO, RVT 63.3% to 89.1% and SLVT 8.5% to 0.7% by recovery (release run final report) |
