@@ -134,19 +134,21 @@ signal nets routed again).
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_budgets`) | passes on the fix netlist (`sce_top_fix_route_4`) |
 | Bench, coverage, mutants | `signoff` bars | eleven runs pass; lines 99.3%, branches 96.8%; mutants 30 of 30, control 20 of 20 (`sce_tile_budgets`) | eleven runs pass, `reset_ports` among them; lines 99.9%, branches 99.5%; mutants 30 of 30, control 20 of 20 (`signoff --only lock,design,bench,coverage,mutants` at commit 7ad6595) |
 
-Closed: the tile's sign-off with its reset register and leakage recovery, the
-time-step goal, the broadcast bound, channel widths, and the bench, coverage
-and mutant bars at both levels. On the top's fix database `signoff` (run
-`sce_top_fix_route_4`) passes `equiv` (tile scan chains joined in the RTL),
-`rtl`, `gatesim`, `parasitics`, `power`, `ir`, `lvs`, `routing`, `grid`,
-`macros` and the clock slew at TT; DRC passes on its 658 judged windows and
-`levels` passes against the tile's run. Scan shift (36 chains), the
-four-state reset check and the Vt mix pass on its netlist. Open at the top:
-setup, hold, signal slew, port register skew and flat timing. `make handoff`
-builds both levels' views from the top's final database (the fix stage's);
-built at commit fcd3a5a from the fix database of `sce_top_fix_route_4`, they
-read back within 0.32 ps on all 916 port figures at SS, TT and FF. The order of work is in the run
-record `sce_top_route_6` (What is open).
+Closed: the tile's sign-off under the new membrane budgets (`sce_tile_budgets`),
+the stream ports' reset behaviour (bench run `reset_ports`), the time-step
+goal, the broadcast bound, channel widths, and the bench, coverage and mutant
+bars at both levels. On the new top's fix database (`sce_top_fix_route_5`)
+only `signoff`'s slack, electrical and clocks checks and flat timing have
+run: electrical passes, and setup, hold, port register skew and flat timing
+are open. The four-state reset check and scan shift (36 chains) pass on the
+new top's ECO netlist. On the earlier RTL's fix database `signoff` (run
+`sce_top_fix_route_4`) passed `equiv`, `rtl`, `gatesim`, `parasitics`,
+`power`, `ir`, `lvs`, `routing`, `grid`, `macros`, DRC on its 658 judged
+windows and `levels`. `make handoff` builds both levels' views from the top's
+final database (the fix stage's); the views last built and read back (commit
+fcd3a5a, within 0.32 ps on all 916 port figures) are of that earlier
+database. The order of work is in the run record `sce_top_route_6` (What is
+open).
 
 ## RTL freeze
 
