@@ -124,6 +124,12 @@ the top, sign-off's SPEF of the tile)::
    func   FF         184.7         0.0       0      -4.7       -58.4      35           0      36  FAIL
    shift  FF        8972.8         0.0       0      -7.3       -76.2      39           0       0  FAIL
 
+A full ``signoff run signoff/sce_top.toml -j 10`` (no ``--record``) was
+started on this database at the end of the session. Its first checks passed
+before the session ended: lock, size, design, placement, structure, bench (14
+items), equiv (6 items, the netlist against the new RTL), coverage and
+crossings. Its other checks had not reported, so they count as not run.
+
 What is open
 ============
 
