@@ -130,6 +130,7 @@ build/sce_tile/sce_tile_routed.png: $(TILE_RESULTS)/6_final.gds flow/sce_tile/pi
 
 -include flow/sce_top/rules.mk
 -include flow/sce_top/close.mk
+-include flow/sce_top/swap.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk

@@ -9,9 +9,9 @@ HANDOFF_MODES = func shift
 SIGNOFF_OUT ?= build/signoff
 
 # Sources
-# The final database of each level, for the top the fix variant's. Every other file of a level
+# The final database of each level, for the top the swap variant's. Every other file of a level
 # lies beside its database.
-TOP_VIEW_DB ?= $(TOP_FIX_RESULTS)/6_final.odb
+TOP_VIEW_DB ?= $(TOP_SWAP_RESULTS)/6_final.odb
 TOP_VIEW_SDC = constraints/sce_top_func.sdc
 TILE_HANDOFF_DB ?= $(TILE_RESULTS)/6_final.odb
 TOP_SOURCE = $(basename $(TOP_VIEW_DB))

@@ -2,10 +2,10 @@
 # project's own checks on its final netlist and database.
 SIGNOFF_OUT = build/signoff
 TILE_FINAL = $(TILE_RESULTS)/6_final
-# The top's final database is the fix variant's: the ECO on the routed top and the fix stage on the
-# ECO's route (make top-eco and make top-fix, flow/sce_top/rules.mk). A second fix pass on the fix
-# route (make top-close, flow/sce_top/close.mk) is not part of it.
-TOP_FINAL = $(TOP_FIX_RESULTS)/6_final
+# The top's final database is the swap variant's: the ECO on the routed top, the fix stage on the
+# ECO's route, its second pass on the fix route and the threshold voltage swaps on that route (make
+# top-eco, top-fix, top-close and top-swap; flow/sce_top/rules.mk, close.mk and swap.mk).
+TOP_FINAL = $(TOP_SWAP_RESULTS)/6_final
 
 .PHONY: signoff signoff-tile signoff-top tile-final top-final flat-timing checks-tile checks-top signoff-top-run
 
@@ -32,7 +32,7 @@ checks-tile:
 
 top-final: tile-final
 	$(TOP_STAMPED) finish
-	$(MAKE) --no-print-directory top-fix
+	$(MAKE) --no-print-directory top-swap
 
 # The top's sign-off runs without making tile-final again: ORFS merges the tile's GDS again on every
 # call, with new dates in it, and the top's levels check then finds no tile run on that GDS (the
@@ -53,3 +53,8 @@ checks-top:
 FLAT_JOBS ?= 2
 flat-timing:
 	scripts/flat_timing.sh --top $(TOP_FINAL).v --tile $(TILE_FINAL).v --out build/flat_timing --jobs $(FLAT_JOBS)
+
+# Routed top picture of the final database, from the swap variant's final report
+.PHONY: top-picture-swap
+top-picture-swap:
+	convert $(TOP_WORK)/reports/asap7/sce_top/swap/final_routing.webp.png -resize 900x -colors 64 doc/images/sce_top_routed.png

@@ -10,7 +10,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-top=$root/build/sce_top/results/asap7/sce_top/fix/6_final.v
+top=$root/build/sce_top/results/asap7/sce_top/swap/6_final.v
 tile=$root/build/sce_tile/results/asap7/sce_tile/base/6_final.v
 top_spef=
 tile_spef=

@@ -74,7 +74,7 @@ INPUTS = {
 NOT_FLOW = {
     "sce_tile": {"picture.py", "picture.tcl", "picture_routed.py", "write_lef.tcl", "write_lib.tcl"},
     "sce_top": {"picture.py", "picture.tcl", "write_lef.tcl", "write_lib.tcl", "eco.tcl", "fix.tcl", "route_prep.tcl", "clock_leaves.tcl", "port_clock.tcl",
-                "rules.mk", "close.mk"},
+                "rules.mk", "close.mk", "close.sdc", "swap.mk", "swap.tcl"},
 }
 
 

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/sce_top/results/asap7/sce_top/base/1_2_yosys.v"
-odb = "build/sce_top/results/asap7/sce_top/fix/6_final.odb"
-gds = "build/sce_top/results/asap7/sce_top/fix/6_final.gds"
+odb = "build/sce_top/results/asap7/sce_top/swap/6_final.odb"
+gds = "build/sce_top/results/asap7/sce_top/swap/6_final.gds"
 
 [[mode]]
 name = "func"

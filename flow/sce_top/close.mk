@@ -1,13 +1,13 @@
 # Second pass of the last timing fixes (flow/sce_top/fix.tcl) on the routed fix database, on the
-# fix route's own parasitics, then the close variant's final report and GDS. Not part of
-# make signoff. Redone only when the content of its inputs changes; fix.tcl's settings in rules.mk
-# hold for it.
+# fix route's own parasitics, then the close variant's final report and GDS. Its repair reads the
+# port budgets of flow/sce_top/close.sdc, which moves them to where sign-off counts them from.
+# Redone only when the content of its inputs changes; fix.tcl's settings in rules.mk hold for it.
 TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/sce_top/close
 TOP_CLOSE_STAMP = $(TOP_WORK)/stamp_close.md5
 TOP_CLOSE_INPUTS = $(TOP_FIX_RESULTS)/6_final.odb $(TOP_FIX_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.gds \
 	flow/sce_top/fix.tcl flow/sce_top/route_prep.tcl flow/sce_top/port_clock.tcl \
 	flow/sce_top/clock_leaves.tcl flow/sce_top/config.mk flow/sce_top/final_report.tcl flow/leakage_recovery.tcl \
-	flow/sce_top/rules.mk flow/sce_top/close.mk \
+	flow/sce_top/rules.mk flow/sce_top/close.mk flow/sce_top/close.sdc \
 	$(sort $(wildcard constraints/sce_top_*.sdc))
 .PHONY: top-close top-close-run
 top-close: top-fix
@@ -24,7 +24,8 @@ top-close-run:
 	cp $(TOP_FIX_RESULTS)/* $(TOP_CLOSE_RESULTS)/
 	rm -f $(TOP_CLOSE_RESULTS)/6_1_fill.odb $(TOP_CLOSE_RESULTS)/6_final.gds $(TOP_CLOSE_RESULTS)/6_1_merged.gds
 	echo 'if {[catch {source $(CURDIR)/flow/sce_top/fix.tcl} message]} {puts "Close failed: $$message"; exit 1}; exit 0' | \
-		TOP_FIX_SPEF=$(TOP_FIX_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=close open_6_final.odb
+		TOP_FIX_SPEF=$(TOP_FIX_RESULTS)/6_final.spef $(TOP_ORFS) FLOW_VARIANT=close \
+		TOP_SDC=$(CURDIR)/flow/sce_top/close.sdc open_6_final.odb
 	$(TOP_ORFS) FLOW_VARIANT=close do-6_report do-gds
 
 # Routed top picture of the final database, from the fix variant's final report

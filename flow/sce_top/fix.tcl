@@ -29,6 +29,21 @@ proc read_fix_spef {} {
 read_fix_spef
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Hold margin on input ports, for this stage's repair only. The flat timing of the top
+# (make flat-timing) reads the same port budgets against the register nearest the mean of every
+# register in the design, tiles' registers included, and at FF that register's early arrival stood
+# 13.6 ps ahead of the reference that sign-off takes from the top's own registers: on the fix
+# database of run sce_top_fix_route_5, s_axis_tdata[41] met hold by +8.8 ps at sign-off and missed
+# by -4.7 ps flat, and scan_in[32] +6.3 and -7.3 ps. The input ports named here take their minimum
+# delay TOP_FIX_INPUT_HOLD_MARGIN ps earlier, from the same reference register, so that their
+# hold repair covers both. Sign-off and the hand-off constraints keep the specification's budgets.
+if {$::env(TOP_FIX_INPUT_HOLD_MARGIN) > 0} {
+  set hold_ports [get_ports $::env(TOP_FIX_INPUT_HOLD_PORTS)]
+  set_input_delay -min [expr {-$::env(TOP_FIX_INPUT_HOLD_MARGIN)}] {*}[at_mean_arrival clk] $hold_ports
+  utl::info FLW 946 "[llength $hold_ports] input ports repaired for hold with their minimum delay\
+    $::env(TOP_FIX_INPUT_HOLD_MARGIN) ps early."
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc fix_report {label} {
@@ -548,6 +563,15 @@ set surplus [::fix::surplus_hold $::env(TOP_FIX_HOLD_KEEP) $::env(TOP_FIX_SETUP_
 remove_fillers
 global_route -start_incremental
 set pins_before [::port_clock::net_pins]
+# Port registers that the port branches and the ECO's reclock list do not cover, clocked from a
+# nearby leaf whose arrival lies nearest the goal (port_clock.tcl). On the fix database of run
+# sce_top_fix_route_5, u_sequencer/step_busy sat -66.0 ps from the register mean at SS and
+# -48.1 ps at TT, over the port register skew limit of 47.15 ps, with 100.6 ps of setup slack on
+# its output path.
+if {[llength $::env(TOP_FIX_PORT_RECLOCK)]} {
+  utl::info FLW 947 "[::port_clock::reclock $::env(TOP_FIX_PORT_RECLOCK) $::env(TOP_FIX_RECLOCK_UM)]\
+    port registers clocked from another leaf."
+}
 utl::info FLW 994 "[::fix::repeat_nets $slow_nets $::env(TOP_FIX_REPEATER) $::env(TOP_FIX_REPEAT_UM)] repeaters on long slow nets."
 utl::info FLW 995 "[::fix::remove_buffers_db $surplus] surplus hold buffers removed."
 utl::info FLW 988 "[::fix::split_clock_nets] clock nets over the slew limit split."

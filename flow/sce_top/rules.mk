@@ -121,9 +121,21 @@ export TOP_FIX_REPEAT_UM = 40
 export TOP_FIX_REPEATER = BUFx6f_ASAP7_75t_R
 # A register clock pin on a trunk net moves to a leaf buffer of that net at most this far (um)
 export TOP_FIX_CLOCK_NEAR = 20
-# Margins (ps) of the repair, for the nets routed again
-export TOP_FIX_HOLD_MARGIN = 3
-export TOP_FIX_SETUP_MARGIN = 3
+# Margins (ps) of the repair, for the nets routed again. At 3 ps each (run sce_top_fix_route_5) the
+# stage's own timing read +3.5 ps setup and +3.0 ps hold before its route, and its routed database
+# -8.6 and -3.9 ps: the route of the changed nets and of the kept nets that route_prep.tcl strips
+# moved setup by up to 12 ps and hold by up to 7 ps.
+export TOP_FIX_HOLD_MARGIN = 6
+export TOP_FIX_SETUP_MARGIN = 10
+# Input ports whose minimum delay this stage's repair takes TOP_FIX_INPUT_HOLD_MARGIN ps early
+# (see fix.tcl): the stream inputs and the scan inputs
+export TOP_FIX_INPUT_HOLD_PORTS = s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast s_axis_tuser scan_in*
+export TOP_FIX_INPUT_HOLD_MARGIN = 12
+# Port registers clocked from another leaf within TOP_FIX_RECLOCK_UM um (register, goal at SS and FF
+# in ps from the register mean; port_clock.tcl). The busy flag drives its pin with setup to spare,
+# so it may stay a little early, as the error and overflow flags do.
+export TOP_FIX_PORT_RECLOCK = u_sequencer/step_busy* -20 -10
+export TOP_FIX_RECLOCK_UM = 60
 # Only the nets that the fix changes, and kept nets whose wire ends on a pin away from its access
 # point, are routed again; 1 routes every signal net again from its guide (see fix.tcl)
 export TOP_FIX_FULL_ROUTE = 0
