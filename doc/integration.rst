@@ -7,16 +7,10 @@ them, one for each convolution layer. Each copy takes its input stream from a
 spike router that stands in the macro's notch and sends its output stream
 across the die to the next layer's engine. Everything here describes one copy.
 
-Unless a row names another run, the figures come from the top's fix
-database (commit 1e18e1f, run ``sce_top_fix_route_4``), its ``signoff`` run
-and the read-back of its hand-off views (built at commit fcd3a5a). That
-database is not signed off: it misses setup by 11.0 ps at SS on 12 endpoints
-and hold by 7.0 ps at SS on 15 and 6.6 ps at FF on 16, 23 pins miss the slew
-limit, and its port registers lie up to 53.5 ps from the mean at SS, so its
-timing and clock figures will change when these are closed. It was laid out
-from the RTL before the stream ports were cleared from the reset synchronizer
-(commit c9abfd2), so its figures and views are of that RTL until the top is
-laid out again.
+Unless a row names another run, the figures come from the top's final
+database (the swap stage's, run ``sce_top_swap_1``, built from the content of
+commit f5d3bcf), its ``signoff`` run and the read-back of its hand-off views
+(``make handoff handoff-readback`` on that database).
 
 Outline and notch
 =================
@@ -92,18 +86,18 @@ the chip is left 3% less the tile's and the top's drop on each rail.
 Figure                              Value           Run
 ==================================  ==============  ==================
 static drop in the tile, VDD / VSS  0.64% / 0.83%   ``sce_tile_budgets``
-static drop in the top, VDD / VSS   1.32% / 1.11%   ``sce_top_fix_route_4``
-left for the chip, VDD / VSS        1.04% / 1.06%
-workload power at TT                243 mW          ``sce_top_signoff``
-leakage at TT                       3.15 mW         ``sce_top_fix_route_4``,
-                                                    ``sce_tile_rebuild_2``
+static drop in the top, VDD / VSS   0.88% / 0.86%   ``sce_top_swap_1``
+left for the chip, VDD / VSS        1.48% / 1.31%
+workload power at TT                246 mW          ``sce_top_swap_1``
+leakage at TT                       3.14 mW         ``sce_top_swap_1``,
+                                                    ``sce_tile_budgets``
 ==================================  ==============  ==================
 
 The top's drop and the power rest on 1.5 mW for each membrane macro and
 0.6 mW for each list macro, as the specification sets them, so they are
-estimates. The leakage is the top's own cells (29.8 uW after leakage
-recovery), 16 tiles of 17.7 uW and the SRAMs' 2,836 uW from their typical
-views. The workload power was last measured on an earlier build of the top.
+estimates. The leakage is the top's own cells (21.9 uW after leakage
+recovery, the hand-off's Vt report), 16 tiles of 17.4 uW (run
+``sce_tile_budgets``) and the SRAMs' 2,836 uW from their typical views.
 
 Clock
 =====
@@ -118,14 +112,14 @@ take the macro's insertion delay as that mean:
 Corner  Mean register arrival       Earliest / latest register
         from the pin                from the pin
 ======  ==========================  ==========================
-SS      879 ps                      714 / 1,039 ps
-TT      676 ps                      550 / 803 ps
-FF      562 ps                      458 / 673 ps
+SS      734 ps                      629 / 812 ps
+TT      562 ps                      478 / 624 ps
+FF      467 ps                      395 / 522 ps
 ======  ==========================  ==========================
 
 The figures are timed over the top's 7,126 registers from the ``clk`` port,
 with the driving cell that the constraints put on it and sign-off's
-parasitics, in the hand-off's timing reports of the fix database. The
+parasitics, in the hand-off's timing reports of the final database. The
 register tree carries delay buffers in front of each clock gate
 (specification, Clock tree). The Liberty views' clock tree path gives the
 same insertion to the chip's timer.
@@ -243,8 +237,8 @@ one clock and one data slew, and compares each figure with the routed top
 timed the same way. The chip must time the macro with a propagated clock.
 With an ideal clock, OpenSTA takes the view's clock tree path off every arc,
 and the read-back then differed by the insertion delay on every figure.
-On the fix database all 916 figures of each corner agree within 0.32 ps
-(setup on ``scan_in[18]``), and the LEF reads back as a 699.030 x
+On the final database all 916 figures of each corner agree within 0.32 ps
+(setup on ``scan_in[23]`` at TT), and the LEF reads back as a 699.030 x
 466.020 um block with 231 signal pins on M4 and M5, the supply pins on M9
 and two obstruction rectangles, the L, on every layer.
 

@@ -437,12 +437,12 @@ sink more than 40 um from its leaf buffer to a leaf of the same gate or tree
 within 20 um. The fix stage after the ECO moves a register clock pin that
 hangs on a trunk net of the tree (a net that also feeds leaf buffers) to the
 nearest leaf buffer of that net; on the top one such pin read 61.9 ps of
-clock slew at TT, and on the fix database of run ``sce_top_fix_route_4`` no
-register clock pin is over 60 ps. The fix stage adds no clock copy to a net
-that feeds a port register branch. That database is not closed: 40 of the
-227 port registers lie more than the 47 ps from the mean at SS (53.5 ps at
-most), and setup, hold and slew misses stand in the sign-off pending list
-with their causes.
+clock slew at TT. The fix stage adds no clock copy to a net that feeds a port
+register branch, and clocks the ``step_busy`` flag, which no branch covers,
+from a leaf near it (66 ps ahead of the mean at SS before, 34 ps after). On
+the final database (run ``sce_top_swap_1``) every port register lies within
+the 47 ps at every corner (23.6 ps at most, at SS) and no register clock pin is over 60 ps
+at TT.
 
 Sizes and margins
 =================

@@ -75,3 +75,8 @@ sce_top_route_6,top,6_final,7ad6595,-32.4,,-43.9,0,0,,top on the new RTL and til
 sce_top_eco_7,top,eco,7ad6595,-25.8,,-13.0,0,0,,ECO on sce_top_route_6: repair -10.4/+5.0 ps by its own timing; 4103 cells legalized; 51110 signal nets routed again from their guides to 0 violations (21.8 GB); ECO final report after recovery 60 slew violations; own cells RVT 94.0% SLVT 0.8%
 sce_top_fix_route_5,top,fix,7ad6595,-8.2,-31.4,-3.9,,,325762,fix stage on sce_top_eco_7: repair +3.5/+3.0 ps and 0 slew by its own timing; 473 cells legalized; 959 nets routed again to 0 violations; final report -8.6/-3.9 ps, 0 slew; signoff --only slack,electrical,clocks: setup -8.2 ps SS on 7, hold -3.9 ps FF on 4, no slew miss, port skew 66.0 ps SS on 1 (u_sequencer/step_busy); full sign-off not run
 sce_top_flat_2,top,flat_timing,7ad6595,-8.5,-15.9,-4.7,,,,flat timing on the fix database of sce_top_fix_route_5: func SS setup 3 endpoints; hold at FF 35 (func) and 39 (shift, -7.3 ps); hold at SS met
+sce_top_fix_route_5_full,top,signoff,d2f0fbf,-8.2,,-3.9,,0,325762,full signoff -j 8 without --record on the fix database of sce_top_fix_route_5 (72 minutes): 27 passed; open slack and clocks (port skew 66.0 ps on step_busy); record failed only for want of --record; DRC 658 windows no judged marker; LVS; IR VDD 0.88% VSS 0.86%; power 246.1 mW (estimate)
+sce_top_fix_route_6,top,fix,f5d3bcf,-8.8,,-2.1,,,325762,fix stage again on sce_top_eco_7 with step_busy reclocked (-66.4 to -33.7 ps SS) and margins 10/6 ps plus 12 ps on stream and scan input hold: repair +10.3/+6.0 ps by its own timing; 927 cells legalized; 1864 nets and 18983 kept nets routed again to 0 violations; final report -2.33/-2.07 ps; signoff --only slack,electrical,clocks: setup -8.8 ps SS on 35 (m_axis_tready), hold -2.1 ps FF on 3, 1 slew pin, clocks met
+sce_top_close_2,top,close,f5d3bcf,-2.3,-2.3,0.8,,,325762,fix stage second pass (make top-close) on sce_top_fix_route_6 with port budgets from sign-off's reference (close.sdc): 3 surplus hold buffers off the m_axis_tready trunk; repair +10.1/+6.0 ps; 167 cells legalized; 339 nets and 18970 kept nets routed again to 0 violations (65 minutes, 21.7 GB); signoff --only slack,electrical,clocks: setup -2.3 ps SS on 1 (s_axis_tvalid to u_receiver/spare_beat[21]); hold, slew, clock slew and port skew met
+sce_top_swap_1,top,swap,f5d3bcf,1.3,0,0.8,,0,325762,threshold voltage swaps (make top-swap) on sce_top_close_2 with close.sdc: 1 path under 5 ps; u_receiver/_4653_ AO21x1 R to L (+6.8 ps by its own timing); final report recovery 23 cells; signoff -j 10 --record: SIGNOFF PASS 29 passed (setup +1.3 ps SS, hold +0.8 ps FF, port skew 23.6 ps, IR 0.88%/0.86%, DRC 658 windows); own checks pass (scan shift 36 chains, reset, Vt RVT 94.3% SLVT 0.6%); hand-off read back within 0.32 ps on 916 figures per corner
+sce_top_flat_3,top,flat_timing,f5d3bcf,-10.3,-13.7,-6.2,,,,flat timing on sce_top_swap_1 with sign-off's SPEF of both levels: func SS setup 2 endpoints (step_error and step_overflow outputs); hold at FF 1 endpoint in both modes (m_axis_tready to skid_valid); port paths only, counted from flat timing's reference 21 ps later at SS than the top registers' mean

@@ -141,3 +141,6 @@ database, add ``u_sequencer/step_busy*`` to the ECO's reclocking list
 (``TOP_ECO_PORT_RECLOCK``) or give the fix stage a port skew check, close
 the last setup and hold paths (the output list's ``m_axis_tready`` paths and
 one gather hold path), then rebuild the hand-off and repeat the release run.
+
+The full sign-off of this database, the fix stage run again and the stages
+after it are in the run record ``sce_top_close_2``.

@@ -13,16 +13,16 @@ sce_tile,synth_cells,27462
 sce_tile,timed_endpoints,18060
 sce_tile,wire_length_um,127602
 sce_top,bench_timestep_cycles,6235
-sce_top,cell_area_um2,7951.1
+sce_top,cell_area_um2,6917.89
 sce_top,core_area_um2,323250
 sce_top,die_area_um2,325762
 sce_top,excepted_endpoints,76
 sce_top,exceptions,6
-sce_top,hold_slack_ns,-0.007005
+sce_top,hold_slack_ns,0.000825
 sce_top,max_delays_ns,10.943
 sce_top,period_ns,0.943
-sce_top,power_mw,257.456
-sce_top,setup_slack_ns,-0.010981
-sce_top,synth_cells,31440
-sce_top,timed_endpoints,48140
-sce_top,wire_length_um,1.1219e+06
+sce_top,power_mw,246.148
+sce_top,setup_slack_ns,0.001272
+sce_top,synth_cells,31393
+sce_top,timed_endpoints,48130
+sce_top,wire_length_um,1.08467e+06
