@@ -138,8 +138,8 @@ folder resumes where its inputs changed.
 bench, coverage and mutant checks of `signoff` at both levels, the tile's flow
 through placement with `signoff run --early` on it and the floorplan and scan
 check, and the top's floorplan with the same two checks. `.ci/run` passed in
-19 minutes from a clean clone of commit 3c04277 with an empty environment
-(HOME empty, LANG unset, PATH alone), with the machine otherwise idle.
+18 minutes from a clean clone of commit f5d3bcf with an empty environment
+(HOME empty, LANG unset, PATH alone), beside the top's sign-off run.
 
 The project needs these tools, all installed on the `chip` machine image:
 the `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
