@@ -53,7 +53,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset",
-      "+test=reset_ports"
+      "+test=reset_ports",
+      "+test=reset_fire"
     ]
   },
   "spec": "doc/spec.rst",

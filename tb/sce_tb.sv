@@ -10,6 +10,8 @@ module sce_tb;
   localparam int PROGRESS_LIMIT = 30000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int LIST_WORDS = 512;
+  localparam int FIRE_RESETS = 12;
+  localparam int FIRE_RESET_STRIDE = 3;
 
   typedef enum int {AFTER_TLAST, EARLY, OVERLAP, MIXED} strobe_policy_t;
   typedef enum int {READY_ALWAYS, READY_MOSTLY, READY_RANDOM} ready_mode_t;
@@ -763,6 +765,46 @@ module sce_tb;
     run_case();
   endtask
 
+  // Resets in the fire pass
+  // Each tile sends a row's fire words in four consecutive cycles, and the encoder takes at least 32
+  // cycles a row (specification, Fire return and Cycle budget), so the fire pass is a train of short
+  // bursts. A reset in the pass must leave none of it behind: after the reset, the outputs depend on
+  // the inputs after it alone. The run takes step 0 of the case alone and measures it undisturbed.
+  // Then it drops reset FIRE_RESETS times, each after running the step again from reset with its
+  // output beats checked, at offsets FIRE_RESET_STRIDE cycles apart from the step's middle, and ends
+  // with the whole step from a last reset. The stimulus is fixed (sink always ready, no gaps, strobe
+  // after TLAST), so the step's timing repeats after every reset and the resets fall 3 cycles apart
+  // over 34 cycles: one of them falls inside the four fire cycles of a row wherever rows run up to 34
+  // cycles apart there.
+  task automatic run_reset_fire_test();
+    int middle;
+
+    load_case("reset_post", 1'b0);
+    stream_count = spike_last[0] + 1;
+    expect_count = packet_last_beat[0] + 1;
+    step_count = 1;
+    clear_state();
+    while (done_count == 0)
+      cycle_step();
+    middle = (done_cycle[0] - strobe_cycle[0]) / 2;
+    $display("step 0 undisturbed: strobe at cycle %0d, step_done at cycle %0d", strobe_cycle[0], done_cycle[0]);
+
+    for (int k = 0; k < FIRE_RESETS; k++) begin
+      apply_reset(1'b0);
+      clear_state();
+      while (!(strobes_sent > 0 && cycle - strobe_cycle[0] >= middle + k * FIRE_RESET_STRIDE)) begin
+        cycle_step();
+        if (done_count > 0)
+          fail($sformatf("step 0 ended before reset %0d in its fire pass", k));
+      end
+      $display("reset %0d at cycle %0d, %0d cycles after the strobe, after %0d output beats", k, cycle, cycle - strobe_cycle[0], out_index);
+    end
+
+    apply_reset(1'b0);
+    clear_state();
+    run_case();
+  endtask
+
   // Stream ports across a reset
   // The source keeps TVALID high and the sink raises TREADY from cycle 1 on, so that a beat taken by
   // either port while its logic is in reset is seen. Cycle 1 follows the first edge that samples rst_n
@@ -937,6 +979,7 @@ module sce_tb;
         strobe_policy = OVERLAP;
       end
       "reset_ports": ;
+      "reset_fire": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     packet_policy = strobe_policy == MIXED ? AFTER_TLAST : strobe_policy;
@@ -947,6 +990,8 @@ module sce_tb;
       run_reset_test();
     end else if (test_name == "reset_ports") begin
       run_reset_ports_test();
+    end else if (test_name == "reset_fire") begin
+      run_reset_fire_test();
     end else begin
       if (test_name == "random")
         load_case($sformatf("random%0d", seed), 1'b0);
