@@ -124,6 +124,49 @@ every bench run (``PASS mutants 2 of 2``). So neither the locale nor that
 Verilator reproduces the failure, and without its log the cause cannot be
 read; it stays open. CI still sets LANG, which does no harm.
 
+Reset in the fire pass
+======================
+
+A fault that leaves the fire return's last register out of reset
+(``rtl/sce_broadcast.v`` line 76, ``fire_valid <= 1'b0`` replaced by an empty
+statement) passed every bench run. Built by hand into a copy of the RTL with
+the bench command line that ``signoff`` writes (``bench/build.log.cmd``), the
+eleven runs passed with it. The fault shows only when reset reaches the
+broadcast while a fire word is in the return pipeline: the register then
+keeps its valid through reset, and the encoder takes one stale word in its
+first cycle out of reset, which shifts every row after it. A build of the
+bench with a probe on the fire return (outside the repository) showed that
+no run dropped reset there: in run ``reset`` the register's last fire cycle
+ended one cycle before the broadcast's reset took effect.
+
+Run ``reset_fire`` (commit 07ad408) takes step 0 of the ``reset_post`` case
+alone with fixed stimulus (sink always ready, no gaps, strobe after TLAST),
+measures it, then drops reset twelve times, 3 cycles apart from the step's
+middle, each after running the step again from reset with its output beats
+checked, and ends with the whole step from a last reset. With the probe
+build, two of the twelve resets (the 10th and 11th) reached the broadcast
+while ``fire_valid`` was high. Results::
+
+   fault in, assertions left out (-DSYNTHESIS), run reset_fire:
+   BENCH FAIL: output beat 0 (step 0, beat 0 of 70): expected tdata=0849083d08380442
+   tkeep=ff tlast=0, seen tdata=0949093d09380542 tkeep=ff tlast=0 (test reset_fire,
+   case reset_post, cycle 31620)
+
+   fault in, assertions in: the encoder's assertion "fire word for a full row
+   buffer" fails first, at the same reset.
+
+   no fault: BENCH PASS, 40,102 cycles.
+
+``signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants
+-j 12`` at commit 07ad408 passed: bench 15 of 15 items (twelve runs, 31.3 s of
+simulation against the 40 s that the command allows), coverage lines 99.89%
+(925 of 926), branches 99.48% (386 of 388), mutants 30 of 30 over all modules
+and 20 of 20 in control logic, the same draw as before, since the RTL did not
+change. The command's draw does not hold this fault, so the failing run above
+is the only evidence that the new run catches it. The run has not been made
+on the synthesized or final netlists (``gatesim``), which needs the top's
+layout chain to be rebuilt.
+
 Weaknesses found on the way
 ===========================
 

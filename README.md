@@ -28,6 +28,16 @@ to 60 to 140 ps):
   (VDD 0.88%, VSS 0.86% against 2%; estimate: SRAM power from the specification), routing and equivalence against the
   RTL pass. Scan shift through all 36 chains, the four-state reset check
   and the Vt mix (own cells RVT 94.3%, SLVT 0.6%) pass on its netlist.
+  That run's bench had eleven runs.
+- Bench run `reset_fire` (commit 07ad408), added after that sign-off, drops
+  reset at twelve points of a step's fire pass and checks the output after
+  each. With the RTL unchanged, it passes on the RTL together with the
+  bench, coverage and mutant checks (`signoff run --only
+  lock,design,bench,coverage,mutants`, record "Bench, coverage and
+  mutants", section "Reset in the fire pass"), and it fails at the ports
+  with the fire return's last register left out of reset. It has not been
+  run on the synthesized and final netlists (`gatesim`): those come from the
+  top's layout chain, which is not built on this machine (about 8 hours).
 - Flat timing with every tile expanded (`make flat-timing`) is not clean: no
   register-to-register path misses, and three port paths miss against flat
   timing's reference register, the one nearest the mean of every register,
@@ -59,6 +69,8 @@ Open:
   `m_axis_tready` path of the fix database). `make top-close` and `make
   top-swap` choose the reference again; the flow's final reports are not the
   sign-off figures.
+- Bench run `reset_fire` has not run on the netlists (above); the next
+  full `signoff` run of the top makes those runs.
 - Each pass of the fix stage routes again some 19,000 kept nets whose wire
   ends on a pin away from its access point (`flow/sce_top/route_prep.tcl`),
   and that route moved setup by up to 17 ps on the `m_axis_tready` paths
@@ -90,16 +102,18 @@ SRAMs' typical-only views are estimates.
 | DRC, LVS | no error class beyond a stock block's | passes, `signoff` (`sce_tile_budgets`) | no judged marker in 658 of 3,290 windows, LVS passes, `signoff` (`sce_top_swap_1`) |
 | Scan chains | every chain flushed | 4 of 1,085, 1,085, 1,085 and 1,084, shift simulation passes (`sce_tile_budgets`) | 36: 32 of two joined tile chains (2,168 or 2,170) and 4 of the top's own (1,780 to 1,782), shift simulation passes on the final netlist (`sce_top_swap_1`) |
 | Four-state reset | no unknown control output | passes on the routed netlist (`sce_tile_budgets`) | passes on the final netlist (`sce_top_swap_1`) |
-| Bench, coverage, mutants | `signoff` bars | eleven runs pass; lines 99.3%, branches 96.8%; mutants 30 of 30, control 20 of 20 (`sce_tile_budgets`) | eleven runs pass, `reset_ports` among them, on the RTL and on the synthesized and final netlists; coverage and mutant bars met, `signoff` (`sce_top_swap_1`) |
+| Bench, coverage, mutants | `signoff` bars | ten runs pass; lines 99.3%, branches 96.8%; mutants 30 of 30, control 20 of 20 (`sce_tile_budgets`) | twelve runs pass on the RTL; lines 99.89%, branches 99.48%; mutants 30 of 30, control 20 of 20 (`signoff --only`, commit 07ad408); the first eleven, `reset_ports` among them, also pass on the synthesized and final netlists (`sce_top_swap_1`); `reset_fire` not run on netlists |
 
 Closed: both levels' sign-off (SIGNOFF PASS), the stream ports' reset
-behaviour (bench run `reset_ports`), the tile's membrane budgets for the
+behaviour (bench run `reset_ports`), resets in the fire pass on the RTL
+(bench run `reset_fire`), the tile's membrane budgets for the
 lead that the top builds, the time-step goal, the broadcast bound, channel
 widths, the Vt mix, scan shift and the four-state reset check at both levels,
 and the hand-off views of the final database, read back within 0.32 ps on all
 916 port figures at SS, TT and FF (`make handoff handoff-readback`). Open:
 flat timing's three port paths (above), the leakage record before the top's
-first recovery, and the release run from a clean clone on this layout; each
+first recovery, `reset_fire` on the netlists, and the release run from a
+clean clone on this layout; each
 stands in `signoff/pending` or under Open above.
 
 ## RTL freeze
@@ -138,8 +152,9 @@ folder resumes where its inputs changed.
 bench, coverage and mutant checks of `signoff` at both levels, the tile's flow
 through placement with `signoff run --early` on it and the floorplan and scan
 check, and the top's floorplan with the same two checks. `.ci/run` passed in
-18 minutes from a clean clone of commit f5d3bcf with an empty environment
-(HOME empty, LANG unset, PATH alone), beside the top's sign-off run.
+23 minutes from a clean clone of commit 07ad408 with an empty environment
+(HOME empty, LANG unset, PATH alone): the top's bench ran its twelve runs in
+30.3 s of simulation and the tile's ten in 23.3 s.
 
 The project needs these tools, all installed on the `chip` machine image:
 the `signoff` command (the project's sign-off: only SIGNOFF PASS counts as
